@@ -1,0 +1,551 @@
+Axinite-DECAP standard program
+==============================
+
+The standard program is the class table and the descriptor content that
+software loads into ``decap_slice`` to walk the tunnel stacks of a mobile
+core. It covers Ethernet with up to two VLAN tags, MPLS label stacks, IPv4,
+IPv6 with its extension headers, UDP, GRE, VXLAN, GTP-U and UDP-encapsulated
+ESP. Field names and codes are those of the Axinite-DECAP interface, sections
+Class table and Descriptors. ``model/program.py`` builds the program, and
+``model/decap_model.py`` is the reference model that walks a window with it.
+
+Every parse stage holds the same 128 descriptors, so each descriptor is
+written once with ``DESC_WRITE`` bit 15 set (every stage) and a stage number
+of 0. Software writes the 16 class entries first, then ``DESC_LO``,
+``DESC_HI`` and ``DESC_WRITE`` for each of the 128 addresses in order, which
+is 400 register writes.
+
+Class table
+-----------
+
+The outer protocol list (kind 17) holds the protocols that the walk follows
+from an outer IP header. The inner list (kind 18) holds only the IPv6
+extension headers, so an inner IP packet ends at its IP header, or after its
+extension headers, and the extractor reads its ports there. This saves one
+stage per tunnel. Tunnel ports match only as UDP destination, except 4500,
+which also matches as source so that both directions of a NAT-T flow carry
+the SPI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 26 10 44
+
+   * - Entry
+     - ``VALUE``
+     - Kinds
+     - Class
+     - Register value
+   * - 0
+     - 0x0800
+     - EtherType
+     - 1
+     - 0x01010800
+   * - 1
+     - 0x86DD
+     - EtherType
+     - 2
+     - 0x020186DD
+   * - 2
+     - 0x8847
+     - EtherType
+     - 3
+     - 0x03018847
+   * - 3
+     - 0x6558
+     - EtherType
+     - 4
+     - 0x04016558
+   * - 4
+     - 17
+     - IP protocol
+     - 5
+     - 0x05020011
+   * - 5
+     - 47
+     - IP protocol
+     - 6
+     - 0x0602002F
+   * - 6
+     - 0
+     - IP protocol, inner list
+     - 7
+     - 0x07060000
+   * - 7
+     - 43
+     - IP protocol, inner list
+     - 7
+     - 0x0706002B
+   * - 8
+     - 60
+     - IP protocol, inner list
+     - 7
+     - 0x0706003C
+   * - 9
+     - 44
+     - IP protocol, inner list
+     - 8
+     - 0x0806002C
+   * - 10
+     - 4789
+     - UDP destination
+     - 9
+     - 0x091012B5
+   * - 11
+     - 2152
+     - UDP destination
+     - 10
+     - 0x0A100868
+   * - 12
+     - 4500
+     - UDP destination and source
+     - 11
+     - 0x0B301194
+   * - 13
+     - 0x85
+     - GTP-U next extension type
+     - 12
+     - 0x0C080085
+   * - 14
+     - 0xC0
+     - GTP-U next extension type
+     - 12
+     - 0x0C0800C0
+   * - 15
+     - 0x00
+     - GTP-U next extension type
+     - 13
+     - 0x0D080000
+
+Classes
+-------
+
+Classes 14 and 15 are not used. Class 13 is also the override class of GTP-U
+without E and of the bottom MPLS label.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Class
+     - Name
+     - Found by
+   * - 0
+     - no match
+     - No table entry, and the continuing MPLS label (``CLASS0`` 0)
+   * - 1
+     - IPv4
+     - EtherType 0x0800
+   * - 2
+     - IPv6
+     - EtherType 0x86DD
+   * - 3
+     - MPLS
+     - EtherType 0x8847
+   * - 4
+     - Bridged Ethernet
+     - EtherType 0x6558 and the VXLAN I flag
+   * - 5
+     - UDP
+     - Protocol 17, outer list
+   * - 6
+     - GRE
+     - Protocol 47, outer list
+   * - 7
+     - IPv6 extension
+     - Protocols 0, 43 and 60, both lists
+   * - 8
+     - IPv6 fragment
+     - Protocol 44, both lists
+   * - 9
+     - VXLAN
+     - UDP destination 4789
+   * - 10
+     - GTP-U
+     - UDP destination 2152
+   * - 11
+     - ESP
+     - UDP destination or source 4500
+   * - 12
+     - GTP-U extension
+     - Next extension types 0x85 (PDU session container) and 0xC0 (PDCP PDU number)
+   * - 13
+     - IP by version
+     - Next extension type 0, GTP-U E clear, MPLS S set
+
+Contexts
+--------
+
+A descriptor address is ``{context, class}``. The context is set by the
+descriptor of the previous header and says where in the stack the walk
+stands, so one class can lead to an outer or an inner header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Context
+     - Name
+     - Headers addressed in it
+   * - 0
+     - Ethernet payload
+     - Outer IPv4, outer IPv6 and the first outer MPLS label (entry stage)
+   * - 1
+     - Outer IP payload
+     - UDP, GRE, IPv6 extension and fragment headers after an outer IP header
+   * - 2
+     - UDP payload
+     - VXLAN, GTP-U, ESP
+   * - 3
+     - Tunnel EtherType
+     - Inner IPv4, inner IPv6, first inner MPLS label and inner Ethernet, after GRE,
+       VXLAN or an inner Ethernet header
+   * - 4
+     - GTP-U payload
+     - GTP-U extension headers and the inner IP header by version
+   * - 5
+     - Inner IP payload
+     - IPv6 extension and fragment headers after an inner IP header
+   * - 6
+     - Outer MPLS stack
+     - Further outer labels (class 0) and the outer IP header by version (class 13)
+   * - 7
+     - Inner MPLS stack
+     - Further inner labels (class 0) and the inner IP header by version (class 13)
+
+Descriptors
+-----------
+
+Each of the 22 addresses below holds the descriptor given. Every other
+address holds 0x0400000000000000, which has only ``CLASS0`` 2 set and flags
+the window with reason 7. That covers an unexpected value at any point, for
+example EtherType 0x6558 as the outer EtherType. Fields that are not named
+are zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 20 53
+
+   * - Address
+     - Header
+     - Value
+     - Fields
+   * - 0x01
+     - Outer IPv4
+     - 0x2200000001010000
+     - ``IP_KIND`` 1, ``NXT_KIND`` 2, ``CLASS0`` 1, ``NEXT_CTX`` 1
+   * - 0x02
+     - Outer IPv6
+     - 0x2200000001020000
+     - ``IP_KIND`` 2, ``NXT_KIND`` 2, ``CLASS0`` 1, ``NEXT_CTX`` 1
+   * - 0x03, 0x60
+     - Outer MPLS label
+     - 0xC000008344000012
+     - ``FIXED_LEN`` 2, ``FLAG_PLACE`` 2, ``OVR_SENSE`` 1, ``OVR_BIT`` 0, ``OVR_CLASS`` 13,
+       ``ID_KIND`` 4, ``CLASS0`` 0, ``NEXT_CTX`` 6
+   * - 0x15
+     - UDP
+     - 0x4200000003000004
+     - ``FIXED_LEN`` 4, ``NXT_KIND`` 6, ``NXT_PLACE`` 0, ``CLASS0`` 1, ``NEXT_CTX`` 2
+   * - 0x16
+     - GRE
+     - 0x6540BF700090B602
+     - ``FIXED_LEN`` 2, ``LEN_MASK`` 0xB0, ``LEN_MODE`` 5, ``NXT_KIND`` 1, ``NXT_PLACE`` 2,
+       ``ID_KIND`` 3, ``ID_PLACE`` 4, ``ID_SHIFT_EN`` 1, ``ID_SHIFT_BIT`` 7, ``ID_NEED_EN`` 1,
+       ``ID_NEED_BIT`` 5, ``MBZ_MASK`` 0x40, ``MBZ_VER`` 1, ``CLASS0`` 2, ``NEXT_CTX`` 3
+   * - 0x17
+     - Outer IPv6 extension
+     - 0x2200000001050000
+     - ``IP_KIND`` 5, ``NXT_KIND`` 2, ``CLASS0`` 1, ``NEXT_CTX`` 1
+   * - 0x18
+     - Outer IPv6 fragment
+     - 0x2200000001040000
+     - ``IP_KIND`` 4, ``NXT_KIND`` 2, ``CLASS0`` 1, ``NEXT_CTX`` 1
+   * - 0x29
+     - VXLAN
+     - 0x640000311C000004
+     - ``FIXED_LEN`` 4, ``OVR_SENSE`` 1, ``OVR_BIT`` 3, ``OVR_CLASS`` 4, ``ID_KIND`` 1,
+       ``ID_PLACE`` 4, ``CLASS0`` 2, ``NEXT_CTX`` 3
+   * - 0x2A
+     - GTP-U
+     - 0x84C000535258C0E4
+     - ``FIXED_LEN`` 4, ``LEN_MASK`` 0x07, ``LEN_MODE`` 6, ``NXT_KIND`` 4, ``NXT_PLACE`` 11,
+       ``OVR_SENSE`` 0, ``OVR_BIT`` 2, ``OVR_CLASS`` 13, ``ID_KIND`` 2, ``ID_PLACE`` 4,
+       ``MBZ_MASK`` 0xC0, ``CLASS0`` 2, ``NEXT_CTX`` 4
+   * - 0x2B
+     - ESP
+     - 0x100000A000000002
+     - ``FIXED_LEN`` 2, ``ID_KIND`` 5, ``ID_PLACE`` 0, ``TERMINAL`` 2
+   * - 0x31
+     - Inner IPv4
+     - 0xA200000001810000
+     - ``IP_KIND`` 1, ``NXT_KIND`` 3, ``CLASS0`` 1, ``NEXT_CTX`` 5
+   * - 0x32
+     - Inner IPv6
+     - 0xA200000001820000
+     - ``IP_KIND`` 2, ``NXT_KIND`` 3, ``CLASS0`` 1, ``NEXT_CTX`` 5
+   * - 0x33, 0x70
+     - Inner MPLS label
+     - 0xE000008344000012
+     - As the outer label, with ``NEXT_CTX`` 7
+   * - 0x34
+     - Inner Ethernet
+     - 0x6400000000E00007
+     - ``FIXED_LEN`` 7, ``NXT_KIND`` 1, ``NXT_PLACE`` 12, ``CLASS0`` 2, ``NEXT_CTX`` 3
+   * - 0x4C
+     - GTP-U extension
+     - 0x8400000002807FE0
+     - ``LEN_MASK`` 0xFF, ``LEN_MODE`` 3, ``NXT_KIND`` 5, ``CLASS0`` 2, ``NEXT_CTX`` 4
+   * - 0x4D, 0x7D
+     - Inner IP by version
+     - 0xA200000001830000
+     - ``IP_KIND`` 3, ``NXT_KIND`` 3, ``CLASS0`` 1, ``NEXT_CTX`` 5
+   * - 0x57
+     - Inner IPv6 extension
+     - 0xA200000001850000
+     - ``IP_KIND`` 5, ``NXT_KIND`` 3, ``CLASS0`` 1, ``NEXT_CTX`` 5
+   * - 0x58
+     - Inner IPv6 fragment
+     - 0xA200000001840000
+     - ``IP_KIND`` 4, ``NXT_KIND`` 3, ``CLASS0`` 1, ``NEXT_CTX`` 5
+   * - 0x6D
+     - Outer IP by version
+     - 0x2200000001030000
+     - ``IP_KIND`` 3, ``NXT_KIND`` 2, ``CLASS0`` 1, ``NEXT_CTX`` 1
+
+IP headers end the walk normally on a protocol that their list does not
+hold (TCP, ICMP, SCTP and any other), with the tuple complete. The UDP header
+ends it the same way on any port that is not a tunnel port (DNS, QUIC on
+443 and all others), so a packet that leaves UDP port 4789 or 2152 for 443 is
+plain UDP.
+
+GRE adds one word for each of C, K and S. The key is captured only when K is
+set, and it stands one word later when C is set. R or a non-zero version
+flags the window with reason 6, and an unknown protocol type flags it with
+reason 7.
+
+VXLAN has no protocol field. The override gives class 4 (inner Ethernet)
+when the I flag is set, and a clear I flag leaves class 0, which is flagged.
+The VNI is captured from bytes 4 to 6.
+
+GTP-U is 8 bytes long, or 12 when any of E, S and PN is set. With E clear the
+override gives class 13 whatever byte 11 holds. With E set, byte 11 is
+matched as a next extension type, where 0 gives class 13, 0x85 and 0xC0 give
+an extension header, and any other type is flagged with reason 7. An
+extension header is ``4 x H[0]`` bytes long, with its next type in its last
+byte, and the chain is walked one header per stage. The TEID is always
+captured. Flag bits 7 and 6 must be zero, which flags GTP versions other
+than 1.
+
+An MPLS label without S leaves class 0 and continues (``CLASS0`` 0) to the
+label descriptor at class 0 of the stack context. The bottom label is given
+class 13, and the payload is IPv4 or IPv6 by its version nibble. Every label
+is captured. The IP header under a label stack on Ethernet is an outer
+header and uses the outer list, so GTP-U, VXLAN and GRE under MPLS are
+walked. Labels carried by GRE lead to an inner IP header.
+
+The ESP descriptor covers the 4-byte SPI or non-ESP marker. A non-zero word
+is captured as SPI and ends the walk with ``ESP`` set. A zero word ends the
+walk as plain UDP. Both count one layer.
+
+Depth of common stacks
+----------------------
+
+The depth is the number of layers that the parse stages count. The entry
+stage passes Ethernet and up to two VLAN tags and is not counted. A stack
+fits a chain of ``STAGES`` stages when its depth is at most ``STAGES``. A
+deeper stack is flagged with reason 8 and reports the tuple of its last IP
+header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Stack after Ethernet and VLAN tags
+     - Depth
+     - Layers
+   * - IPv4 or IPv6, TCP or ICMP
+     - 1
+     - IP
+   * - IPv4 or IPv6, UDP
+     - 2
+     - IP, UDP
+   * - IPv6, one extension header, UDP
+     - 3
+     - IP, extension, UDP
+   * - *n* MPLS labels, IP, TCP
+     - *n* + 1
+     - labels, IP
+   * - IP, UDP, ESP or IKE on port 4500
+     - 3
+     - IP, UDP, ESP
+   * - IP, GRE, inner IP
+     - 3
+     - IP, GRE, IP
+   * - IP, GRE, Ethernet, inner IP
+     - 4
+     - IP, GRE, Ethernet, IP
+   * - IP, GRE, *n* MPLS labels, inner IP
+     - *n* + 3
+     - IP, GRE, labels, IP
+   * - IP, UDP, GTP-U (0x30 or 0x32), inner IP
+     - 4
+     - IP, UDP, GTP-U, IP
+   * - IP, UDP, GTP-U with one extension header, inner IP
+     - 5
+     - IP, UDP, GTP-U, extension, IP
+   * - IP, UDP, VXLAN, Ethernet, inner IP
+     - 5
+     - IP, UDP, VXLAN, Ethernet, IP
+   * - IP, UDP, GTP-U with one extension header, inner IPv6 with a hop-by-hop header
+     - 6
+     - as above, and the hop-by-hop header
+
+The 5G user plane packet (IPv4, UDP, GTP-U with a PDU session container,
+inner IP) needs 5 stages and ends normally with its inner tuple at every
+``STAGES`` from 5 to 8. An inner IPv6 extension header needs one stage more,
+and with no stage left the walk is flagged with reason 8.
+
+Reference model and case files
+------------------------------
+
+``python3 model/gen_cases.py --stages N --out tests/cases`` writes the case
+sets from the model and this program, and ``--self-test`` checks the model
+against a few hand-decoded records. Each set is a folder of ``$readmemh``
+files, one value per line, in hexadecimal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - File
+     - Content
+   * - ``meta.hex``
+     - Four lines: ``STAGES``, register writes, windows, beats
+   * - ``writes.hex``
+     - One AXI4-Lite write per line, ``{address[15:0], data[31:0]}``, in the order to apply
+   * - ``windows.hex``
+     - Beat count of each window
+   * - ``beats.hex``
+     - One beat per line, ``{2'b00, tuser, tlast, tkeep[63:0], tdata[511:0]}``
+   * - ``records.hex``
+     - Expected 512-bit record of each window
+   * - ``labels.txt``
+     - A short description of each window, for debugging
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Set
+     - Windows
+   * - ``directed``
+     - One window for each named case of ordinary traffic, tunnels, fragments, identifier
+       overflow and short windows
+   * - ``workload``
+     - 3,000 windows of a traffic mix, mostly two-beat, none flagged
+   * - ``depth``
+     - 12 windows for each depth from 0 to ``STAGES`` + 1, one- and two-beat, plain and
+       tunnelled where the window has room
+   * - ``bursts``
+     - 400 one-beat windows, then 400 two-beat windows, none flagged
+   * - ``random1``, ``random2``
+     - 600 random stacks each (seeds 1 and 2), with cut windows, damaged bytes, garbage
+       bytes past the valid length and a few ``tkeep`` gaps
+   * - ``malformed``
+     - Overlong windows, every reason code, and reserved descriptor codes
+
+The ``malformed`` set loads a changed program. Five descriptors carry a
+reserved code or ``CLASS0`` 3, as the table below gives, and the rest is the
+standard program.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Address
+     - Header
+     - Change
+   * - 0x7D
+     - Inner IP by version after MPLS
+     - ``TERMINAL`` 3
+   * - 0x70
+     - Second inner MPLS label
+     - ``NXT_KIND`` 7
+   * - 0x57
+     - Inner IPv6 extension
+     - ``IP_KIND`` 6
+   * - 0x58
+     - Inner IPv6 fragment
+     - ``LEN_MODE`` 7
+   * - 0x34
+     - Inner Ethernet
+     - ``CLASS0`` 3
+
+Readings
+--------
+
+The model follows the interface literally. Where the interface leaves a
+choice, the model takes the reading below, and the RTL is checked against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Point
+     - Reading
+   * - Entry stage order
+     - A valid length shorter than the Ethernet header and its tags gives reason 3
+       before the EtherType is classified, so a short window with an unknown
+       EtherType has reason 3. A tag is recognised from the bytes as read, with bytes
+       whose ``tkeep`` bit is clear taken as zero.
+   * - Order within step 1
+     - The version and IHL tests come before the reserved-code test. A descriptor with a
+       reserved code gives reason 4 for a header with a bad version.
+   * - Reserved codes
+     - A reserved ``LEN_MODE``, ``NXT_KIND`` or ``TERMINAL`` flags reason 7 even where the
+       header kind does not use the field (for example ``LEN_MODE`` 7 on an IPv6 fragment
+       header).
+   * - Next protocol of IP headers
+     - For ``IP_KIND`` 1 to 5 the field is fixed and ``NXT_KIND`` only chooses the list.
+       ``NXT_KIND`` 5 then makes no word-count test, and a ``NXT_KIND`` other than 2 or 3
+       gives class 0, to which the override still applies.
+   * - Field kinds
+     - ``NXT_KIND`` 4 and 5 both match with kind bit 19. ``NXT_KIND`` 0 gives class 0
+       before the override.
+   * - Headers past the window
+     - Steps 1 to 3 come before the window test, and bytes past the valid length read
+       as zero. A header that starts at the valid length therefore gives reason 4 for an
+       IP header (version 0) and reason 5 for a GTP-U extension header (0 words), and
+       reason 3 only where those tests pass.
+   * - Identifier values
+     - Identifiers are right-aligned in their slots. The VNI (bits 31:8 of the word) is
+       ``ID`` bits 23:0, and the MPLS label (bits 31:12) is ``ID`` bits 19:0. TEID, GRE
+       key and SPI are the whole word.
+   * - ``TERMINAL`` 2
+     - The identifier is taken from ``ID_KIND`` and ``ID_PLACE`` only when the word at
+       ``H[0]`` is not zero. Both ends count one layer of depth.
+   * - Flagged stage
+     - A stage that flags at any step, including the ``CLASS0`` action of step 10, records
+       nothing. It captures no identifier, sets no ``ID_OVERFLOW``, makes no IP record and
+       adds no depth.
+   * - ESP record
+     - ``ESP`` removes addresses, ports, ``PROTOCOL`` and ``TUPLE`` only. ``IPV6``,
+       ``IP_OFFSET`` and ``L4_OFFSET`` still come from the last IP record, and ``IPV6``
+       enters the key.
+   * - Extractor after a flag
+     - Every walk, flagged or not, gives the tuple and ports of its last IP record. An
+       overlong window has no walk and so no tuple. Reason 9 is tested only when the
+       tuple is present, the protocol has ports and ``FRAGMENT`` is clear.
+   * - Reason 10
+     - Tested only when an IPv4 or IPv6 header made an IP record. ``FRAGMENT`` does not
+       prevent it, and a later fragment whose protocol is 0, 43, 44 or 60 is flagged.
+   * - Depth at reason 8
+     - The last stage continued, so its layer is counted and ``DEPTH`` equals ``STAGES``.
+   * - Overlong window
+     - ``LENGTH`` counts the ``tkeep`` bits of the first two beats, ``CAPTURE_PORT`` is the
+       first beat's ``tuser``, and ``HASH`` is the CRC of the all-zero key (0xCC2B0FB0).
+   * - Hash
+     - Every record carries the hash of its key, flagged or not.
+   * - Odd offsets
+     - The model reads bytes at the exact running offset. Only ``LEN_MODE`` 1 with an odd
+       masked value can make an odd offset, and the standard program does not use it.

@@ -1,0 +1,122 @@
+Axinite-DECAP integration notes
+===============================
+
+``decap_slice`` is one of the eight decapsulation slices of the probe chip.
+Its outline is a strip of about 395 x 99 um (4:1), fixed at RTL freeze. The
+header windows come from the port aggregator at the west edge, and the flow
+records leave at the east edge for the flow table one slice away. The
+AXI4-Lite port, both clocks and both resets enter at the north end of the west
+edge. Ports and registers are defined in Axinite-DECAP interface, and the
+internal structure in Axinite-DECAP specification.
+
+Abutment
+--------
+
+The long edges face north and south and abut the sibling slices. They carry no
+pins, and all signals enter or leave on the west or east edge. Signals inside
+the block are routed on M1 to M7, and M8 and M9 hold the block's power mesh.
+No chip wiring may be routed over the block.
+
+Port timing
+-----------
+
+The budgets below are the chip's side of each path, in and out, counted from
+the mean clock arrival at the block's port registers. The block uses the rest
+of the period. Minimum delays are 0 ps. An input must not change before the
+clock edge, and an output does not change before it.
+
+===========================  ======================  ============  ===========  ==================  =====
+Interface                    Ports                   Clock         Chip's side  Driver              Load
+===========================  ======================  ============  ===========  ==================  =====
+Header windows in (west)     ``s_axis_*``            ``clk``       360 ps       BUFx2_ASAP7_75t_R   4 fF
+Flow records out (east)      ``m_axis_*``            ``clk``       410 ps       BUFx4_ASAP7_75t_R   20 fF
+AXI4-Lite (west, north end)  ``s_axil_*``            ``axil_clk``  900 ps       BUFx2_ASAP7_75t_R   10 fF
+Other ports in ``func``      clocks, resets, test                  455 ps       BUFx4_ASAP7_75t_R   10 fF
+Every port in ``shift``      all                     10 ns         2.5 ns       BUFx4_ASAP7_75t_R   10 fF
+===========================  ======================  ============  ===========  ==================  =====
+
+This leaves the block 549 ps on the stream port, 499 ps on the record port and
+918 ps on the AXI4-Lite port, less the clock uncertainty. The 410 ps on the
+record port assume that the flow table lies one slice away from the east edge.
+The reset inputs are asynchronous and reach their synchronizers within 909 ps
+of the pin.
+
+Clocks
+------
+
+``clk`` runs at 909 ps. The chip divides ``s_axil_aclk`` (1818 ps) from it and
+brings it to a separate pin beside ``clk``, with rising edges aligned to every
+second ``clk`` rising edge. The block does not depend on which ``clk`` edges
+are the aligned ones. Both clock pins are timed with a BUFx4_ASAP7_75t_R
+driver.
+
+The rising edges of ``clk`` and ``s_axil_aclk`` may differ by at most 20 ps at
+the block's pins, at every corner, and the chip must meet this. The block's
+constraints add the 20 ps to the setup and hold uncertainty of paths between
+the two clocks, which gives 47 ps for setup and 28 ps for hold on those paths.
+
+In ``shift`` both clock pins carry the 100 MHz shift clock.
+
+Resets
+------
+
+``rst_n`` and ``s_axil_aresetn`` are asynchronous and active low. Either may
+be asserted at any time and is released through a synchronizer in the block.
+The ports of a domain accept transfers again from the third rising edge of its
+clock after its reset rises. The effect of each reset is given in
+Axinite-DECAP interface, section Resets.
+
+The port aggregator and the flow table must be reset with ``rst_n``. A window
+cut by a core reset cannot be told from a one-beat window, so the aggregator
+must start again at the first beat of a window. The flow table must discard a
+record that was valid when the reset fell, because ``m_axis_tvalid`` falls at
+the reset without a handshake.
+
+The AXI4-Lite master has these obligations:
+
+* While ``rst_n`` alone is low, no new access is accepted, and the master holds
+  its requests until the ready outputs rise. It must keep taking the responses
+  of accesses accepted before the reset. A descriptor write is answered only
+  after it has landed, which is after ``rst_n`` is released. A time-out in
+  the master must allow for the longest core reset.
+* While ``s_axil_aresetn`` is low, the master must itself be in reset and
+  drive its valid outputs low. Accesses outstanding at the reset get no
+  response and must be taken as lost. A descriptor or class-table write that
+  was not answered may or may not have taken effect, and software writes it
+  again. Writing the same value again changes no record.
+* After power-up, software writes all 16 class-table entries and all
+  descriptors that a window can reach, in all stages, before traffic starts.
+  Neither has a reset value, and both keep their contents through a reset of
+  either domain.
+
+Power
+-----
+
+Each rail is fed only at the chip's bump sites. The block assumes a bump every
+50 um for each rail, with a 16 um pad, and in sign-off each bump is modelled
+as the points on the block's M9 straps under its pad. The positions stand as
+feed points in the block's sign-off configuration. A bump map with other
+positions or a wider pitch voids the block's IR-drop result, which must then
+be run again.
+
+The static IR-drop limit of 3% per rail is the block's share. The chip's drop,
+from the package, the bumps and the chip's grid, adds to it and must be
+budgeted at chip level. The block's figure includes 2 mW for each descriptor
+macro and 4 mW for each FIFO macro, which are estimates for SRAMs that have
+only a typical model.
+
+Scan and test
+-------------
+
+The block has 16 scan chains, from ``scan_in[i]`` on the west edge to
+``scan_out[i]`` on the east edge, of about 940 flops each at six stages. They
+shift at 100 MHz with ``scan_en`` high, which selects the scan path and opens
+all clock gates. A chain that crosses from ``axil_clk`` to ``clk`` passes a
+lockup latch. The scan flops have only an inverted output. The data inverts
+along each chain, and patterns must follow the polarity of each flop. The
+SRAMs and the two reset synchronizers are not on the chains.
+
+``test_mode`` bypasses both reset synchronizers, so that in test the reset
+pins act at once and the tester can drive them as ordinary inputs. In
+functional operation ``scan_en`` and ``test_mode`` must be held at 0, which
+the constraints of ``func`` assume.

@@ -1,0 +1,423 @@
+Axinite-DECAP specification
+===========================
+
+``decap_slice`` takes the first 128 bytes of each captured packet, walks its
+tunnel stack and sends one flow record per packet. The stack can hold Ethernet
+with up to two VLAN tags, MPLS, GRE, VXLAN, GTP-U with extension headers,
+IPv4, IPv6 and UDP. The record carries the inner five-tuple, up to three
+tunnel identifiers (VNI, TEID, GRE key, MPLS label or SPI) and a CRC-32 hash
+over them. The probe chip carries eight slices, one per pair of 100GbE capture
+ports. The block is built in the ASAP7 PDK for 1.1 GHz and is signed off as
+one flat level.
+
+The parse chain is a linear systolic array in the manner of "High-Throughput
+String Matching on Reconfigurable Hardware" (section 3.1.2 and chapter 4).
+Windows move one way through a chain of identical parse stages, and each stage
+keeps its stored pattern in a descriptor SRAM. Ports, registers, descriptors
+and records are defined in Axinite-DECAP interface, which takes precedence.
+
+Level, names and modes
+----------------------
+
+=======================  ==========================================================
+Item                     Name
+=======================  ==========================================================
+Top module               ``decap_slice``, one flat level
+Sign-off configuration   ``signoff/decap_slice.toml``, limits in ``signoff/decap_slice.limits.toml``
+ECO configuration        ``signoff/decap_slice_eco.toml``, with the same limits
+Size parameter           ``STAGES``, 5 to 7 (section Size)
+Core clock               SDC clock ``clk`` on port ``clk``, 909 ps
+AXI4-Lite clock          SDC clock ``axil_clk`` on port ``s_axil_aclk``, 1818 ps
+Functional mode          ``func``, both clocks at speed, ``scan_en`` and ``test_mode`` at 0
+Scan shift mode          ``shift``, both clocks at 10 ns
+=======================  ==========================================================
+
+Setup is closed at SS, 0.63 V and 100 C, and hold at both SS and FF, with 5%
+OCV derates. Setup uncertainty is 27 ps and hold uncertainty 8 ps. The SRAM
+macros have only a typical view and carry a 10% derate. Figures that depend on
+them are estimates.
+
+The chip divides ``s_axil_aclk`` from the core clock and brings it to a
+separate pin, with rising edges aligned to every second ``clk`` rising edge.
+The two clocks are constrained as one synchronous pair, so signals between
+them are ordinary timed paths of one ``clk`` period and need no synchronizer.
+Their setup and hold uncertainty is raised by the pin-to-pin skew that the
+chip must meet (Axinite-DECAP integration notes, section Clocks). Only the two
+reset inputs are asynchronous. Each enters its synchronizer under a maximum
+delay of 909 ps.
+
+Units
+-----
+
+=================================  =======  ==========================================
+Module                             Cells    Function
+=================================  =======  ==========================================
+``ingress_fifo``                   5,000    input register, holding registers, window FIFO, 64-entry side FIFO
+``entry_stage``                    3,000    Ethernet and two VLAN tags, outer EtherType class
+``parse_stage`` x ``STAGES``       7,400    one header each
+``inner_extractor``                5,500    inner IPv4 or IPv6 five-tuple
+``flow_hash``                      5,000    CRC-32 of the key, record assembly
+``record_output``                  1,600    two-entry output buffer, slot advance decision
+``control_regs``, ``class_table``  2,500    AXI4-Lite slave, descriptor staging, class table, counters
+=================================  =======  ==========================================
+
+The cell counts are planning estimates at synthesis, per instance. SRAMs,
+clock gates and synchronizers stand behind wrappers: ``sram_window``
+(fakeram7_64x256), ``sram_descriptor`` (fakeram7_128x64), ``clock_gate``
+(ICGx1) and ``reset_sync`` (the kit's asynchronous-reset flop).
+
+Pipeline
+--------
+
+The chain advances in slots of three ``clk`` cycles. A global slot counter,
+copied into each element to keep its fanout local, marks cycle 0, in which all
+descriptor SRAMs are read. Cycles 1 and 2 leave the SRAMs idle, and descriptor
+writes from the AXI4-Lite port use them. A window moves one element per slot.
+The entry stage loads it from the FIFO (bank A in cycle 0, bank B in cycle 1),
+finds the outer EtherType and drives stage 1's address with context 0 and the
+EtherType's class.
+
+Parse stage
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - The descriptor is read at the address that the previous element drove.
+       In parallel the 1,024-bit window is shifted by the running offset, in
+       halfword steps over 64 places, into the 32-byte header view register.
+   * - 1
+     - The descriptor's places select from the view the flag byte, the length
+       field, one or two next-protocol fields and the identifier. For IP by
+       version the version nibble chooses the IPv4 or IPv6 places. For a
+       GTP-U extension header the next-type byte is taken at the end of its
+       first to fourth word, which are fixed places in the view.
+   * - 2
+     - The fields are matched against the class table, the override and the
+       must-be-zero, window and fragment tests are applied, and the class-0 or
+       terminal action is taken. The header length is added to the running
+       offset, and ``{NEXT_CTX, class}`` is registered as the next stage's
+       SRAM address.
+
+The descriptor address is ``{context[2:0], class[3:0]}``, which gives each
+stage 128 descriptors. The context is the previous descriptor's ``NEXT_CTX``,
+and the class is the table's result after the override. The descriptor format
+and the order of the tests are given in Axinite-DECAP interface, sections
+Descriptors and The walk.
+
+Class 0 means that no table entry matched. Its action (continue, end the walk
+normally, or flag) is a field of the descriptor of the header that holds the
+field, and the stage that finds class 0 applies it in its cycle 2. A walk thus
+takes one stage for each header that it parses, and a stack whose last header
+lies in the last stage ends normally there. Only a further header at the last
+stage ends the walk with reason 8. Ordinary traffic such as UDP to port 443,
+TCP or ICMP ends on class 0 with the tuple complete.
+
+The transport header needs no stage, because the IP record sets the transport
+offset and the extractor takes the ports there. The 5G stack with one
+extension header (IPv4, UDP, GTP-U, extension header, inner IPv4) takes five
+stages, the inner IPv4 ending on class 0 of the inner protocol list.
+
+The fragment offset of each IPv4 header, including one found by version, and
+of each IPv6 fragment header is tested in cycle 2. A non-zero offset ends the
+walk normally with ``FRAGMENT`` set, and the extractor then gives no ports.
+
+Class table
+~~~~~~~~~~~
+
+The 16 entries are registers in ``class_table``, placed at the middle of the
+chain and fanned out to the stages. Each stage holds two 16-entry comparators,
+one for the destination port or the single field and one for the UDP source
+port. An entry enables the field kinds that it may match (Axinite-DECAP
+interface, section Class table), and the lowest-numbered matching entry gives
+the class. For UDP the source port is matched only when the destination port
+matched nothing. The standard program (Axinite-DECAP standard program, section
+Class table) enables the UDP source kind on the entry for port 4500 alone.
+Traffic from a tunnel port to an ordinary port (QUIC from 4789 to 443) is then
+not decapsulated, and UDP-encapsulated ESP is found in both directions. Kinds
+also keep a UDP port from matching an EtherType entry of equal value (34525 is
+0x86DD).
+
+Extractor and hash
+~~~~~~~~~~~~~~~~~~
+
+The inner extractor takes two cycles. It selects the addresses at the inner IP
+offset and the ports at the transport offset from its copy of the window,
+checks that the transport header lies inside the valid length, and sets
+reasons 9 and 10. The flow hash computes the CRC-32 of the 52-byte key in one
+cycle and loads the output register.
+
+Latency and throughput
+----------------------
+
+Latency runs from the edge that accepts the last beat to the edge after which
+the record is valid, for a window that finds the FIFO empty.
+
+=================================================  ==============================
+Step                                               Cycles
+=================================================  ==============================
+Last beat written to its bank                      1
+Wait for the slot in which that bank is read       0 to 3
+Entry slot                                         3
+Parse stages                                       3 x ``STAGES``
+Extractor (2) and hash (1)                         3
+Total                                              3 x ``STAGES`` + 7 to 3 x ``STAGES`` + 10
+=================================================  ==============================
+
+A two-beat window waits 0 to 2 cycles. A one-beat window has its last beat in
+bank A, which is read one cycle earlier in the slot, so it can wait 3. The
+latency depends on the arrival phase alone and not on the stack depth.
+
+A last-beat bypass takes the last beat from the input side straight into the
+entry stage, which saves the bank write and gives 3 x ``STAGES`` + 6 to
+3 x ``STAGES`` + 9. The limit is 30 cycles.
+
+===========  ===============  ===============  ================================
+``STAGES``   Without bypass   With bypass      Result
+===========  ===============  ===============  ================================
+5            22 to 25         not needed       meets the limit
+6            25 to 28         not needed       meets the limit
+7            28 to 31         27 to 30         meets the limit with the bypass
+8            31 to 34         30 to 33         ruled out
+===========  ===============  ===============  ================================
+
+Eight stages are ruled out of the requirements' range of 5 to 8, because even
+with the bypass the slot wait, the entry slot, 24 stage cycles and the extract
+and hash slot leave no cycle for a window that arrives late in its slot. The
+bypass is built only if the first synthesis sets ``STAGES`` to 7, and the
+latency figure of Axinite-DECAP interface, section Flow record, is then
+restated with it.
+
+One record leaves per slot, which is one packet per three cycles
+(367 Mpackets/s). The FIFO has two single-port banks. Bank A (two macros side by
+side) takes beat 0 and bank B beat 1. Each bank is read in one cycle of a slot
+and can be written in the other two. A beat that meets its bank's read cycle
+waits in that bank's one-beat holding register while the input register takes
+the next beat. Two-beat windows are then accepted at a beat per cycle and
+back-to-back one-beat windows at two in three cycles, both faster than the
+chain drains. A freed entry is not written before cycle 1 of the slot that
+reads it has passed.
+
+When ``m_axis_tready`` is low the chain stops for whole slots. The advance
+decision for each slot boundary is registered two cycles ahead and copied down
+a register pipeline to each element, and the record already in flight goes to
+the second output entry. No multicycle path is needed.
+
+Memories
+--------
+
+===========  =================================  ===========  =========================================
+Memory       Macro                              Count        Organization
+===========  =================================  ===========  =========================================
+Window FIFO  fakeram7_64x256, 33.25 x 46.8 um   4            bank A beat 0, bank B beat 1, address is the window index
+Descriptors  fakeram7_128x64, 16.72 x 21.6 um   ``STAGES``   one per parse stage, address ``{context, class}``
+===========  =================================  ===========  =========================================
+
+The SRAM count is ``STAGES`` + 4. Because the kit ships no model for these
+sizes, each wrapper has a behavioural model written for the project.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its domain. A further flop after the synchronizer drives the
+synchronous resets and the reset term of the clock-gate enables, so the
+asynchronous assertion never reaches a gate enable, where it could pass a runt
+pulse. The handshake outputs are gated by the synchronizer output combined
+with that flop. They fall as soon as the reset asserts and rise at the third
+edge after release, when the logic behind them has left reset. All other
+registers use the synchronous reset, because ASAP7 scan flops have no reset
+pin.
+
+Gates of state that is cleared by reset are opened by the reset term. The
+reset then reaches those registers even when ``m_axis_tready`` holds the
+chain. Gates of state that survives reset (class table, ``DESC_LO``,
+``DESC_HI``) are never opened by reset. The descriptor SRAMs have no reset.
+
+The behaviour at the ports is defined in Axinite-DECAP interface, section
+Resets. Inside the block a reset of one domain alone does the following.
+
+``rst_n`` alone
+    The FIFO pointers and side FIFO are cleared, the valid bits of the chain
+    and of the output buffer are cleared, and the counters are zeroed. A partly
+    accepted window is dropped. The AXI4-Lite domain runs on. It blocks new
+    requests for as long as the core is in reset, keeps the accesses that it
+    has accepted and their responses, and holds a pending descriptor write
+    until the core has left reset. The write is then done in the next idle SRAM
+    cycles and answered.
+
+``s_axil_aresetn`` alone
+    The AXI4-Lite slave returns to idle, accepted accesses are dropped without
+    a response, and a descriptor write request that has not reached the SRAMs
+    is withdrawn from all stages. The core runs on, and windows and records
+    keep moving. Descriptors, class table and staging registers keep their
+    values.
+
+Size
+----
+
+The number of parse stages drives the size. Counted bottom-up, a parse stage
+holds its window register (2,048 cells, each of the 1,024 flops with its
+output inverter because ASAP7 flops have only QN), a 1,024-to-256-bit shifter
+(about 2,450), the header view register (512), the field selects (1,200), two
+class comparators (640) and its carried state. The window registers of the
+entry stage, the parse stages and the extractor come to 8 x 2,048 = 16,384
+cells at six stages, close to the requirements' estimate of 17,000.
+
+=======================  ==============  ==============  ==============
+Estimate at synthesis    ``STAGES`` 5    ``STAGES`` 6    ``STAGES`` 7
+=======================  ==============  ==============  ==============
+Parse stages             37,000          44,400          51,800
+Other units              22,600          22,600          22,600
+Total                    59,600          67,000          74,400
+=======================  ==============  ==============  ==============
+
+The first synthesis sets ``STAGES`` within 5 to 7 to the value whose placed
+cell count comes nearest 52,000. The estimates favour five, but the choice
+rests on the placed count, which is not measured yet and will be given in the
+run record of that synthesis. No logic is added or removed to reach a size.
+With five stages a stack deeper than five headers after Ethernet is flagged
+with reason 8.
+
+Floorplan
+---------
+
+Core area
+~~~~~~~~~
+
+At six stages the standard cells take about 10,400 um2 at placement (15,000
+scan flops at 0.36 um2, the rest at about 0.085 um2, and repair buffers). The
+macros take 8,391 um2 (4 x 1,556 and 6 x 361). At 48% utilization the core is
+about 39,100 um2, and at 4:1 the outline is about 395 x 99 um. The long edges
+face north and south and abut the sibling slices. They carry no pins. The
+outline is recomputed from the first synthesis and frozen at RTL freeze.
+
+Bands
+~~~~~
+
+Data flows from west to east. The widths below are for six stages.
+
+West, x 0 to 175 um
+    The FIFO row along the south edge. Above it the input register near the
+    stream pins, the holding registers, FIFO control and side FIFO, the entry
+    stage, and stage 1 with its descriptor macro at the north edge. The
+    AXI4-Lite slave lies in the north-west corner next to its pins.
+
+Middle, x 175 to 335 um
+    Stages 2 to 6 in chain order, one column of about 32 um each. The class
+    table lies at the middle of the chain, and the window bus runs east along
+    the centre line.
+
+East, x 335 to 395 um
+    Extractor, hash and record output, with the record pins on the east edge.
+
+The west band is set by the FIFO row. The four FIFO macros stand in one row as
+two mirrored pairs (MY beside R0), with their pins facing each other across
+one channel of 14 um per pair, and the row stands back 14 um from the west
+edge so that the stream pins can use the whole edge. The row is
+14 + 4 x 33.25 + 2 x 14 = 175 um long. Two FIFO macros can't be stacked, because 2 x 46.8 um
+is taller than the core. The east band takes 60 um, and the middle band has
+the remaining 160 um for five stage columns. By the estimates a stage column
+is then about 43% full with its macro, and the east band about 27%, which
+gives the hash its lower density.
+
+Each descriptor macro stands at the north edge of its stage column with its
+pins toward the stage's descriptor register. In a 32 um column a 16.72 um
+macro leaves 15.3 um to the next one. Neighbouring descriptor macros either
+stand at least 14 um apart or abut back to back (MY beside R0). Rows beside a
+macro are never shorter than 14 um, because such rows get no taps and each
+cell must lie within 30 um of a tap. Between the FIFO row and stage 1's
+descriptor macro, 99 - 46.8 - 21.6 = 30.6 um are left. The channels between
+macros get soft blockages, and the hold buffers of the macro pins are placed
+near their pin edges. Each band is resized from its unit's area in the first
+placement before the outline is frozen.
+
+Pins
+~~~~
+
+The clock, reset and AXI4-Lite pins stand at the north end of the west edge,
+followed by the test inputs, and the stream pins take the middle and south of
+that edge. The record pins take the middle of the east edge, beside
+``scan_out``. Pins are placed on every second track of a horizontal layer,
+which gives 99 um / 96 nm on M4 and 99 um / 128 nm on M6.
+
+======  =====  =========  =========  ======  ==============================================
+Edge    Pins   M4 places  M6 places  M4 use  Contents
+======  =====  =========  =========  ======  ==============================================
+West    708    1,031      773        69%     580 stream, 106 AXI4-Lite, 4 clock and reset, 18 test
+East    530    1,031      773        51%     514 record, 16 ``scan_out``
+======  =====  =========  =========  ======  ==============================================
+
+Signals are routed on M1 to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh. The
+macros' supply pins are on M4 and are reached by the M5 straps that cross
+them. Each rail is fed only at the chip's bump sites given in Axinite-DECAP
+integration notes, section Power, and each bump is modelled as the points on
+the M9 straps under its pad. Sign-off adds 2 mW for each descriptor macro and
+4 mW for each FIFO macro to the power of the workload run.
+
+The limit is a static drop of 3% on each rail, which is 21 mV at the typical
+corner of 0.7 V. The FIFO row sets the grid:
+
+* A FIFO macro draws 4 mW on 1,556 um2, which is 2.6 W/mm2.
+* Each bump of a rail serves about 50 x 50 um. Over the FIFO row that tile
+  holds about 6.4 mW of macro power, or 9.2 mA at 0.7 V.
+* The effective resistance from a bump's feed points to the farthest macro
+  supply pin in its tile must therefore stay below 21 mV / 9.2 mA = 2.3 ohm
+  before any logic current is added.
+* A descriptor macro adds 2 mW, a third of that, to the tile that holds it.
+
+The M8 and M9 mesh is denser over the FIFO row for this reason. The drop is
+measured at the first routed layout, and the grid is changed before RTL freeze
+if it misses.
+
+Clock structure
+---------------
+
+``clk`` enters at the north end of the west edge and drives a trunk along the
+centre line of the strip, from which each band and stage column is fed. The
+SRAM clock pins hang on the register tree, not on a separate macro tree, so
+each SRAM and the registers around it share their branch. ``axil_clk`` enters
+beside ``clk`` and drives a small tree over the north-west corner. Its latency
+is balanced to that of ``clk`` there, because paths between the two clocks are
+timed as synchronous.
+
+Window, view and stage registers are gated by their load enables through
+``clock_gate``. ``scan_en`` opens all gates in shift. The reset term of each
+gate is described in section Resets.
+
+Scan
+----
+
+The design has 16 scan chains of about 940 flops at six stages, stitched by
+placement from ``scan_in`` on the west edge to ``scan_out`` on the east edge.
+A chain that crosses from ``axil_clk`` to ``clk`` has a lockup latch at the
+crossing. The reset synchronizers are the only flops left off the chains,
+because ``test_mode`` bypasses them. ASAP7's scan flop has only QN, and the
+chains invert. The shift simulation allows for it. ``scan_en`` reaches all
+scan flops and clock gates and is distributed by a buffer tree.
+
+Kit update
+----------
+
+The kit update bans XOR2x1, XNOR2x1 and FAx1 in every Vt and all SLVT
+flip-flops, and raises the capacitance of M2 to M5 by 8%. The hash alone would
+hold some 4,000 to 6,400 XOR2x1 and XNOR2x1 cells and the class comparators
+1,800 more, against 12% of 52,000, or 6,240 changed instances, for the whole
+ECO. The banned cells are therefore on the dont-use list of synthesis and of
+every repair step from the first run. This costs no area, because XOR2x2 is
+narrower than XOR2x1. The project's banned-cell check fails any layout that
+contains one. SLVT cells are held to at most 25% of the cells.
+
+The ECO applies the ban and the added capacitance by script from the installed
+kit, shows that no banned cell remains, and spends its allowance on the timing
+that the wire change costs. The hash region is placed at lower density, and
+long routes on M2 to M5 keep setup margin for the change.

@@ -81,4 +81,29 @@ package decap_pkg;
     logic [2:0][2:0]  id_kind;
   } walk_t;
 
+  // inner tuple and walk summary, from the extractor to the hash
+  typedef struct packed {
+    logic              valid;
+    logic              flag;
+    logic              tuple;
+    logic              ports;
+    logic              ipv6;
+    logic              esp;
+    logic              fragment;
+    logic              id_overflow;
+    logic              capture_port;
+    logic [3:0]        reason;
+    logic [3:0]        depth;
+    logic [7:0]        protocol;
+    logic [7:0]        length;
+    logic [127:0]      source_address;
+    logic [127:0]      destination_address;
+    logic [15:0]       source_port;
+    logic [15:0]       destination_port;
+    logic [2:0][31:0]  id;
+    logic [2:0][2:0]   id_kind;
+    logic [7:0]        ip_offset;
+    logic [7:0]        l4_offset;
+  } extract_t;
+
 endpackage

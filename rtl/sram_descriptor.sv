@@ -1,0 +1,19 @@
+module sram_descriptor (
+  input  logic clk,
+  input  logic ce,
+  input  logic we,
+  input  logic [6:0] address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram7_128x64 memory (
+    .rd_out(read_data),
+    .addr_in(address),
+    .we_in(we),
+    .wd_in(write_data),
+    .clk(clk),
+    .ce_in(ce)
+  );
+
+endmodule

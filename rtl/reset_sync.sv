@@ -8,6 +8,7 @@ module reset_sync (
 
   logic first_n;
   logic second_n;
+  logic bypass_n;
   logic sync_n;
   logic reset_q;
 
@@ -29,7 +30,16 @@ module reset_sync (
     .QN(second_n)
   );
 
-  assign sync_n = test_mode ? reset_in_n : second_n;
+  // the bypass term is a kit cell, so that synthesis cannot add a consensus term
+  // of reset_in_n and second_n, which would give the timer a data path from the
+  // reset pin to every handshake gate while test_mode is held at 0
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A(test_mode),
+    .B(reset_in_n),
+    .Y(bypass_n)
+  );
+
+  assign sync_n = bypass_n || (second_n && !test_mode);
 
   always_ff @(posedge clk) begin
     reset_q <= !sync_n;

@@ -1,0 +1,13 @@
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+SYNTH_SCRIPT = tools/synth.tcl
+
+# $(call synthesize,RECORD): runs the synthesis script; the record makes any failed constraint
+# or input end the run with a non-zero status
+synthesize = $(SYNTH) --run-record $(1) $(SYNTH_SCRIPT)
+
+# $(call place_and_route,SCRIPT): runs one layout script to its end, without a user init file
+place_and_route = $(PNR) -no_init -no_splash -exit $(1)

@@ -1,0 +1,65 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_64x256 fakeram7_128x64}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+
+# slow corner, rvt first because the first library sets the units
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+
+# cells banned by the kit update, and flops without a scan twin
+set dont_use {
+  XOR2x1_ASAP7_75t_* XNOR2x1_ASAP7_75t_* FAx1_ASAP7_75t_*
+  *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+  DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+}
+
+# run
+set threads 8
+set func_sdc constraints/func.sdc
+
+# floorplan
+set utilization 0.48
+set aspect_ratio 4.0
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_channel 14.0
+set macro_halo 2.0
+set east_band 60.0
+
+# pins
+set pin_layers {M4 M6}
+set pin_spacing_tracks 2
+
+# power grid
+set rail_width 0.018
+set mesh_pitch 21.6
+
+# scan
+set scan_chains 16
+set scan_flop_map {
+  DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3
+}
+set lockup_latch DLLx1_ASAP7_75t_R
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set place_seed 1

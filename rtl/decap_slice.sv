@@ -1,5 +1,5 @@
 module decap_slice #(
-  parameter int STAGES = 6
+  parameter int STAGES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -43,6 +43,7 @@ proc save_stage {stage} {
   file mkdir $flow_dir/$stage
   write_db $flow_dir/$stage/$top.odb
   write_def $flow_dir/$stage/$top.def
+  write_verilog $flow_dir/$stage/$top.v
 }
 
 # every endpoint timed and every input and output with a budget

@@ -86,13 +86,6 @@ foreach west [lrange $places 0 end-1] east [lrange $places 1 end] {
   }
 }
 
-# soft blockages keep logic out of the pin channels
-foreach box $channels {
-  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
-  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-  $blockage setSoft
-}
-
 # macro legality
 set grid [expr {max(1, [[ord::get_db_tech] getManufacturingGrid])}]
 set placed {}

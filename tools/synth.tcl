@@ -36,7 +36,7 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-synthesize
+synthesize -stages $out_dir/stages
 
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt

@@ -11,3 +11,6 @@ synthesize = $(SYNTH) --run-record $(1) $(SYNTH_SCRIPT)
 
 # $(call place_and_route,SCRIPT): runs one layout script to its end, without a user init file
 place_and_route = $(PNR) -no_init -no_splash -exit $(1)
+
+# $(call prove_equal,NETLIST,HINTS): proves a layout netlist equal to the RTL
+prove_equal = bash tools/equiv.sh $(1) $(2)

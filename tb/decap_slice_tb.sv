@@ -150,6 +150,8 @@ module decap_slice_tb;
   int gap_left = 0;
   int gap_percent = 0;
   int gap_max = 1;
+  int beat_gap_left = 0;
+  int beat_gap_percent = 0;
   bit stream_cut = 1'b0;
   bit hold_during_reset = 1'b0;
   bit wait_release = 1'b0;
@@ -465,6 +467,9 @@ module decap_slice_tb;
           driving = 1'b0;
           gap_left = choose_gap();
         end
+        else if (random_below(100) < beat_gap_percent) begin
+          beat_gap_left = 1 + random_below(gap_max);
+        end
       end
       if (stream_cut) begin
         stream_cut = 1'b0;
@@ -472,6 +477,7 @@ module decap_slice_tb;
           pending_windows.push_front(drive_window);
         driving = 1'b0;
         gap_left = 0;
+        beat_gap_left = 0;
         wait_release = !hold_during_reset;
       end
       if (wait_release && rst_n)
@@ -486,7 +492,12 @@ module decap_slice_tb;
           driving = 1'b1;
         end
       end
-      if (driving && !wait_release)
+      // idle cycles between the beats of one window
+      if (driving && !wait_release && beat_gap_left > 0) begin
+        beat_gap_left = beat_gap_left - 1;
+        s_axis_tvalid = 1'b0;
+      end
+      else if (driving && !wait_release)
         present_beat();
       else
         s_axis_tvalid = 1'b0;
@@ -902,6 +913,7 @@ module decap_slice_tb;
     step = "malformed";
     ready_low_percent = 30;
     gap_percent = 20;
+    beat_gap_percent = 30;
     gap_max = 4;
     queue_windows(0, window_total);
     wait_drain();
@@ -1103,6 +1115,7 @@ module decap_slice_tb;
     ready_low_percent = 30;
     gap_percent = 40;
     gap_max = 6;
+    beat_gap_percent = 30;
     traffic_done = 1'b0;
     traffic_running = 1'b1;
     fork

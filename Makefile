@@ -17,7 +17,8 @@ DETAIL_INPUTS = $(FLOW_DIR)/scan/$(TOP).odb flow/detail.tcl $(FLOW_SETTINGS)
 UNITS_INPUTS = $(FLOW_DIR)/synth/$(TOP).v flow/units.tcl $(FLOW_SETTINGS)
 PICTURE_INPUTS = $(FLOW_DIR)/detail/$(TOP).def flow/picture.tcl flow/settings.tcl
 
-.PHONY: placed synth units floorplan place scan detail picture clean-flow FORCE
+.PHONY: placed synth units floorplan place scan detail picture clean-flow FORCE \
+  ci function equivalence early checks selftest
 
 placed: units detail picture
 
@@ -62,6 +63,32 @@ $(FLOW_DIR)/synth/units.rpt: $(FLOW_DIR)/units/inputs.sha256
 
 $(FLOW_DIR)/detail/$(TOP).png: $(FLOW_DIR)/picture/inputs.sha256
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture/picture.log 2>&1
+	magick $@ -resize 1200x -colors 16 -strip $(FLOW_DIR)/detail/$(TOP)-small.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# continuous integration: the function checks, the flow through detailed placement, equivalence of
+# its netlist with the RTL, the early sign-off run on its DEF, and the project's own checks
+SIGNOFF_CONFIG = signoff/decap_slice.toml
+PLACED_DEF = $(FLOW_DIR)/detail/$(TOP).def
+
+ci: function placed equivalence early checks selftest
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+
+equivalence: detail
+	$(call prove_equal,$(FLOW_DIR)/detail/$(TOP).v,$(FLOW_DIR)/synth/stages)
+
+early: detail
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 8 --out build/signoff/early
+
+checks: detail
+	python3 scripts/floorplan_check.py $(PLACED_DEF)
+	python3 scripts/vt_share.py $(PLACED_DEF)
+	python3 scripts/banned_cells.py $(PLACED_DEF)
+	python3 scripts/cell_count.py $(PLACED_DEF)
+
+selftest: detail
+	bash scripts/selftest.sh $(PLACED_DEF)

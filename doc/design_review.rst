@@ -69,8 +69,8 @@ each case.
      - Bands sized from placed area, entry stage and stage 1 over the FIFO
        row, macro gaps of 14 um or abutted, wider east band, outline from the
        first synthesis.
-     - first floorplan and placement with the early tap check and the
-       floorplan check, not run yet
+     - runs 001 to 003 (placement), the early sign-off run's tap check and
+       the floorplan check
    * - 8
      - The FIFO row draws 2.6 W/mm2, about 4.3% static drop before logic with
        one feed point per bump.
@@ -84,14 +84,15 @@ each case.
      - serious
      - Bottom-up estimate kept. The first synthesis sets ``STAGES`` within 5
        to 7, and no logic is added or removed to reach a size.
-     - first synthesis and its run record, not run yet
+     - runs 001 and 003 (``STAGES`` = 5, 64,712 cells as placed)
    * - 10
      - 4,000 to 6,400 XOR2x1 and XNOR2x1 in the hash and 1,800 in the class
        matches take 90% or more of the ECO's 6,240 changes.
      - serious
      - Banned cells on the dont-use list of synthesis and every repair step
        from the first run, and a check that fails any layout with one.
-     - banned-cell check on every layout, seen to fail once, not run yet
+     - banned-cell check on every layout (none in run 003), seen to fail
+       on a broken copy in its self-test
    * - 11
      - After a core reset alone, the second beat of a cut window is parsed as
        a one-beat window.

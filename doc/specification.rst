@@ -89,7 +89,8 @@ Parse stage
    * - 0
      - The descriptor is read at the address that the previous element drove.
        In parallel the 1,024-bit window is shifted by the running offset, in
-       halfword steps over 64 places, into the 32-byte header view register.
+       byte steps over 128 places, into the 32-byte header view register.
+       Byte steps are needed because ``LEN_MODE`` 1 can give an odd length.
    * - 1
      - The descriptor's places select from the view the flag byte, the length
        field, one or two next-protocol fields and the identifier. For IP by
@@ -277,9 +278,11 @@ Total                    59,600          67,000          74,400
 =======================  ==============  ==============  ==============
 
 The first synthesis sets ``STAGES`` within 5 to 7 to the value whose placed
-cell count comes nearest 52,000. The estimates favour five, but the choice
-rests on the placed count, which is not measured yet and will be given in the
-run record of that synthesis. No logic is added or removed to reach a size.
+cell count comes nearest 52,000. Run 003 of the run records measured 57,299
+cells at synthesis (macros included) and 64,712 standard cells as placed at
+five stages, against 64,478 and 72,603 at six (run 002). ``STAGES`` is
+therefore 5, and the planned size is corrected to 64,712 standard cells as
+placed. No logic is added or removed to reach a size.
 With five stages a stack deeper than five headers after Ethernet is flagged
 with reason 8.
 
@@ -295,6 +298,12 @@ macros take 8,391 um2 (4 x 1,556 and 6 x 361). At 48% utilization the core is
 about 39,100 um2, and at 4:1 the outline is about 395 x 99 um. The long edges
 face north and south and abut the sibling slices. They carry no pins. The
 outline is recomputed from the first synthesis and frozen at RTL freeze.
+
+At five stages the first synthesis gave 7,433.5 um2 of standard cells and
+8,030.2 um2 of macros, so 48% gives a core of 32,137 um2. The core height is a
+whole number of 2.16 um steps (eight rows and 45 M4 tracks), which makes it
+354.24 x 90.72 um, and the die keeps 4:1 with the west and east margins taking
+up the rounding: 380.16 x 95.04 um, or 36,130 um2 (run 003 of the run records).
 
 Bands
 ~~~~~

@@ -1,0 +1,55 @@
+Runs
+====
+
+Every run that decided something, failed ones included. Slack is at the slow corner (SS,
+0.63 V, 100 C) with the 5% derates, the 10% SRAM derate and the setup uncertainty of the func
+mode, with ideal clocks and parasitics estimated from placement. Hold is not analysed before
+the clock tree, and no run has been routed yet, so overflow and DRC have no figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - STAGES
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Die (um)
+     - Cells placed
+   * - `001 <001-first-placement.rst>`_
+     - 6fb303b
+     - 6
+     - detailed placement
+     - -647.0
+     - -4,179.0
+     - not analysed
+     - not routed
+     - not run
+     - 378.00 x 97.20
+     - not counted
+   * - `002 <002-reset-bypass.rst>`_
+     - 6b680c3
+     - 6
+     - detailed placement
+     - -50.5
+     - -1,060.0
+     - not analysed
+     - not routed
+     - not run
+     - 378.00 x 97.20
+     - 72,603
+   * - `003 <003-five-stages.rst>`_
+     - 321ac19
+     - 5
+     - detailed placement
+     - -33.9
+     - -413.8
+     - not analysed
+     - not routed
+     - not run
+     - 380.16 x 95.04
+     - 64,712

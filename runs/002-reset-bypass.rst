@@ -21,7 +21,7 @@ own.
      - 64,478
      - 64,478
    * - Standard cells as placed
-     - not counted
+     - 72,512
      - 72,603
    * - Die (um)
      - 378.00 x 97.20

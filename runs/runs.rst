@@ -30,7 +30,7 @@ the clock tree, and no run has been routed yet, so overflow and DRC have no figu
      - not routed
      - not run
      - 378.00 x 97.20
-     - not counted
+     - 72,512
    * - `002 <002-reset-bypass.rst>`_
      - 6b680c3
      - 6

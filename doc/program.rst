@@ -422,7 +422,8 @@ files, one value per line, in hexadecimal.
    * - ``meta.hex``
      - Four lines: ``STAGES``, register writes, windows, beats
    * - ``writes.hex``
-     - One AXI4-Lite write per line, ``{address[15:0], data[31:0]}``, in the order to apply
+     - One AXI4-Lite write per line, ``{address[15:0], data[31:0]}``, in the order to apply.
+       400 writes for a broadcast program, 16 + 384 x ``STAGES`` for one written stage by stage
    * - ``windows.hex``
      - Beat count of each window
    * - ``beats.hex``
@@ -447,10 +448,14 @@ files, one value per line, in hexadecimal.
      - 12 windows for each depth from 0 to ``STAGES`` + 1, one- and two-beat, plain and
        tunnelled where the window has room
    * - ``bursts``
-     - 400 one-beat windows, then 400 two-beat windows, none flagged
-   * - ``random1``, ``random2``
-     - 600 random stacks each (seeds 1 and 2), with cut windows, damaged bytes, garbage
-       bytes past the valid length and a few ``tkeep`` gaps
+     - 400 one-beat windows, then 400 two-beat windows, none flagged, with the permuted
+       program of seed 400
+   * - ``random1``
+     - 600 windows with the shifted program, permuted with seed 1. Most are walks drawn
+       from its descriptors, the rest random stacks as in ``random2``
+   * - ``random2``
+     - 600 random stacks (seed 2) with the permuted program of seed 2, with cut windows,
+       damaged bytes, garbage bytes past the valid length and a few ``tkeep`` gaps
    * - ``malformed``
      - Overlong windows, every reason code, and reserved descriptor codes
 
@@ -480,6 +485,125 @@ standard program.
    * - 0x34
      - Inner Ethernet
      - ``CLASS0`` 3
+
+Test programs
+-------------
+
+The standard program puts only IP and MPLS headers at stage 1 and never uses
+some descriptor fields, length modes or class-table entries in some stages.
+Two programs derived from it are loaded by the ``bursts``, ``random1`` and
+``random2`` sets, so that every descriptor feature is used in every stage.
+Both are written stage by stage, with ``DESC_WRITE`` bit 15 clear and the
+stage in bits 11:8.
+
+The permuted program gives the same record as its source for every window.
+The generator checks this on every window of the sets that load it and stops
+when a record differs. It is built from a seed in these steps:
+
+1. The GTP-U next type 0 is joined to the entry of protocol 0, and the GTP-U
+   payload context addresses that entry's class with the inner IP by
+   version. The freed entry holds a disabled copy of the 4500 entry (class 0)
+   ahead of the live one.
+2. Classes that several entries share are split onto spare classes, with
+   their descriptors copied, until all of classes 1 to 15 are used.
+3. Class numbers are permuted in the table, in the addresses and in
+   ``OVR_CLASS``.
+4. The entries are shuffled. The live 4500 entry is placed at entry 14 (15
+   for the shifted program), so that a source-port match at the last stage
+   uses one of the top entries.
+5. Each stage gets a context permutation of its own. Stage *k* holds its
+   descriptors at its own context numbers, and their ``NEXT_CTX`` is given in
+   the numbering of stage *k* + 1. Stage 1 keeps context 0, which the entry
+   stage addresses.
+
+The shifted program lets every header kind stand at stage 1 and, behind
+test labels or shims, at every later stage. It is the standard program with
+these changes:
+
+* Entries 4 to 14 also match as EtherType. Their values, read as EtherTypes,
+  lead from the entry stage to their headers (table below). Protocol 43 has
+  class 13 and protocol 60 class 15, and both still give IPv6 extension
+  headers after an IP header.
+* The GTP-U next type 0 is joined to the entry of protocol 0, as in the
+  permuted program, and entry 15 holds EtherType 0x88B5 with class 14.
+* Contexts 0 (Ethernet payload), 2 (UDP payload) and 3 (tunnel EtherType)
+  hold a header for every class that an EtherType can give.
+* The shim (class 14) is a test header of 6 to 14 bytes plus a variable
+  length, with a flag byte and a next EtherType. Its length mode, mask,
+  flag place, override, identifier, must-be-zero and ``CLASS0`` fields
+  change with the stage and the context, and its override class runs
+  through all classes.
+* The test label (class 15) is a 4-byte MPLS label. With S clear its
+  override gives class 15 again, and with S set its upper 16 label bits are
+  matched as an EtherType. Its traffic-class and low label bits add a
+  variable length.
+* In context 0 the shim, the test label and VXLAN take length modes 1, 2
+  and 4 in turn from stage to stage. In contexts 2 and 3 the shim takes
+  modes 5 and 6, and the test label modes 1 to 4. Mode 1 masks keep bit 0
+  clear, so offsets stay even.
+* In context 0 the IPv6 fragment header has ``TERMINAL`` 2, so a fragment
+  offset and an ESP word meet in one stage. In contexts 2 and 3 a first
+  fragment with M set is followed by ESP through an override.
+* In context 0 the IP header by version has ``TERMINAL`` 1.
+
+The EtherTypes below are used only in test windows. Values below 0x0600 are
+IEEE 802.3 lengths and never EtherTypes. 0x0868, 0x1194 and 0x12B5 are the
+tunnel ports 2152, 4500 and 4789. 0x88B5 is from the IEEE local experimental
+range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - EtherType
+     - Class
+     - Header in context 0
+   * - 0x0000
+     - 7
+     - Outer IPv6 extension header
+   * - 0x0011
+     - 5
+     - UDP
+   * - 0x002B
+     - 13
+     - IP by version, ending the walk
+   * - 0x002C
+     - 8
+     - IPv6 fragment header read as ESP
+   * - 0x002F
+     - 6
+     - GRE
+   * - 0x003C
+     - 15
+     - Test label
+   * - 0x0085, 0x00C0
+     - 12
+     - GTP-U extension header
+   * - 0x0868
+     - 10
+     - GTP-U
+   * - 0x1194
+     - 11
+     - ESP
+   * - 0x12B5
+     - 9
+     - VXLAN with a variable length
+   * - 0x88B5
+     - 14
+     - Shim
+
+0x6558 keeps its standard entry and leads to an Ethernet header in
+context 0. Entry and class numbers are those before the permutation.
+
+The ``random1`` windows are drawn from the loaded program's descriptors,
+each aimed at a feature that is still short of its count. Every header kind
+must appear at least six times in every stage, and so must, a few times in
+every stage, a UDP class found by the source port 4500, ESP, the IKE
+marker, a fragment read as ESP, ``TERMINAL`` 1, every length mode, each
+``OVR_CLASS`` bit as 0 and as 1, and reasons 3 and 7. A fragment followed by
+ESP is required at the middle stages, and ``ID_OVERFLOW`` and reason 8 at
+least ten times each. The generator prints a table of these counts by
+stage for both random sets and fails when ``random1`` misses one.
 
 Readings
 --------
@@ -548,4 +672,4 @@ choice, the model takes the reading below, and the RTL is checked against it.
      - Every record carries the hash of its key, flagged or not.
    * - Odd offsets
      - The model reads bytes at the exact running offset. Only ``LEN_MODE`` 1 with an odd
-       masked value can make an odd offset, and the standard program does not use it.
+       masked value can make an odd offset, and none of the programs uses it.

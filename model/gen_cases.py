@@ -5,7 +5,8 @@ import sys
 
 import decap_model
 import program
-from decap_model import decode_record, model_record
+from decap_model import (DESCRIPTOR_FIELDS, KIND_ETHERTYPE, KIND_GTPU_EXT, KIND_IP, KIND_IP_INNER, KIND_UDP_DST,
+                         KIND_UDP_SRC, decode_record, model_record, unpack, window_data)
 
 SETS = ("directed", "workload", "depth", "bursts", "random1", "random2", "malformed")
 
@@ -383,8 +384,9 @@ def corrupt(rng, packet, limit):
     return bytes(data)
 
 
-def structural_depth(packet, table, memory, limit=15):
-    record = decode_record(model_record(make_window(packet), table, [memory] * limit, limit))
+def structural_depth(packet, limit=15):
+    record = decode_record(model_record(make_window(packet), program.class_table(),
+                                        [program.descriptors()] * limit, limit))
     return record["DEPTH"] + (1 if record["REASON"] == decap_model.REASON_DEPTH else 0)
 
 
@@ -395,21 +397,33 @@ def payload_bytes(rng, length):
 # case sets
 
 class CaseSet:
-    def __init__(self, name, stages, table=None, memory=None):
+    def __init__(self, name, stages, loaded=None, reference=None):
         self.name = name
         self.stages = stages
-        self.table = table if table is not None else program.class_table()
-        self.memory = memory if memory is not None else program.descriptors()
+        self.program = loaded if loaded is not None else program.standard_program(stages)
+        self.reference = reference
+        self.table = self.program.table
         self.cases = []
 
     def add(self, label, beats):
         self.cases.append((label, beats))
 
-    def record(self, beats):
-        return model_record(beats, self.table, program.stage_descriptors(self.stages, self.memory), self.stages)
+    def record(self, beats, loaded=None):
+        loaded = loaded or self.program
+        return model_record(beats, loaded.table, loaded.memories, self.stages)
 
+    # windows are chosen with the source program, so that a faulty derived program cannot hide its errors
     def fields(self, beats):
-        return decode_record(self.record(beats))
+        return decode_record(self.record(beats, self.reference))
+
+    # the loaded program must give the records of the program it was derived from
+    def check_reference(self, records):
+        if self.reference is None:
+            return
+        for index, ((label, beats), record) in enumerate(zip(self.cases, records)):
+            if self.record(beats, self.reference) != record:
+                raise AssertionError(f"{self.name} window {index} ({label}): the loaded program "
+                                     "and its source give different records")
 
 
 def directed_set(stages):
@@ -670,8 +684,12 @@ def depth_candidate(rng, stages):
     return layers
 
 
+def permuted_standard(stages, seed):
+    return program.permuted(program.join_zero_entries(program.standard_program(stages)), seed)
+
+
 def bursts_set(stages):
-    cases = CaseSet("bursts", stages)
+    cases = CaseSet("bursts", stages, permuted_standard(stages, 400), program.standard_program(stages))
     rng = random.Random(400)
     while len(cases.cases) < 400:
         version = rng.choice([4, 4, 6])
@@ -690,47 +708,572 @@ def bursts_set(stages):
     return cases
 
 
+def random_window(rng, stages):
+    layers = random_stack(rng)
+    packet = stack_bytes(layers, payload_bytes(rng, rng.choice([0, 8, 64, 200])))
+    if structural_depth(packet) > stages + 2:
+        return None
+    header_length = len(stack_bytes(layers))
+    notes = []
+    if rng.random() < 0.15:
+        packet = corrupt(rng, packet, header_length)
+        notes.append("corrupt")
+    valid_length = None
+    if rng.random() < 0.15:
+        valid_length = rng.randrange(1, min(len(packet), 128) + 1)
+        notes.append(f"cut{valid_length}")
+    clear_bytes = ()
+    if rng.random() < 0.02:
+        clear_bytes = tuple(rng.randrange(128) for _ in range(rng.randint(1, 3)))
+        notes.append("tkeep-gap")
+    beats = None
+    length = len(packet[:128]) if valid_length is None else valid_length
+    if length <= 64 and rng.random() < 0.05:
+        beats = 2
+        notes.append("empty-second-beat")
+    window = make_window(packet, tuser=rng.getrandbits(1), beats=beats, valid_length=valid_length,
+                         rng=rng, second_tuser=rng.getrandbits(1), clear_bytes=clear_bytes)
+    return "-".join([layer_name(layer) for layer in layers] + notes), window
+
+
 def random_set(stages, seed, count=600):
-    cases = CaseSet(f"random{seed}", stages)
+    cases = CaseSet(f"random{seed}", stages, permuted_standard(stages, seed), program.standard_program(stages))
     rng = random.Random(seed)
     while len(cases.cases) < count:
-        layers = random_stack(rng)
-        packet = stack_bytes(layers, payload_bytes(rng, rng.choice([0, 8, 64, 200])))
-        if structural_depth(packet, cases.table, cases.memory) > stages + 2:
-            continue
-        header_length = len(stack_bytes(layers))
-        notes = []
-        if rng.random() < 0.15:
-            packet = corrupt(rng, packet, header_length)
-            notes.append("corrupt")
-        valid_length = None
-        if rng.random() < 0.15:
-            valid_length = rng.randrange(1, min(len(packet), 128) + 1)
-            notes.append(f"cut{valid_length}")
-        clear_bytes = ()
-        if rng.random() < 0.02:
-            clear_bytes = tuple(rng.randrange(128) for _ in range(rng.randint(1, 3)))
-            notes.append("tkeep-gap")
-        beats = None
-        length = len(packet[:128]) if valid_length is None else valid_length
-        if length <= 64 and rng.random() < 0.05:
-            beats = 2
-            notes.append("empty-second-beat")
-        window = make_window(packet, tuser=rng.getrandbits(1), beats=beats, valid_length=valid_length,
-                             rng=rng, second_tuser=rng.getrandbits(1), clear_bytes=clear_bytes)
-        label = "-".join([layer_name(layer) for layer in layers] + notes)
-        cases.add(label, window)
+        drawn = random_window(rng, stages)
+        if drawn:
+            cases.add(*drawn)
     return cases
+
+
+# stage trace
+
+HEADER_KINDS = ("ipv4", "ipv6", "ip-by-version", "ipv6-extension", "ipv6-fragment", "mpls", "test-label",
+                "ethernet", "udp", "gre", "vxlan", "gtpu", "gtpu-extension", "esp", "shim")
+LOOKUP_KINDS = {1: KIND_ETHERTYPE, 2: KIND_IP, 3: KIND_IP_INNER, 4: KIND_GTPU_EXT, 5: KIND_GTPU_EXT}
+TRANSPORT_PROTOCOLS = (6, 17, 1, 58, 132, 50, 4, 41, 253)
+
+
+def trace(beats, loaded):
+    steps = []
+    if len(beats) >= 3:
+        return steps
+    data, valid_length = window_data(beats)
+    try:
+        offset, found_class = decap_model.entry_stage(data, valid_length, loaded.table)
+    except decap_model.Flagged:
+        return steps
+    context = 0
+    for stage in range(1, loaded.stages + 1):
+        index = program.address(context, found_class)
+        value = loaded.memories[stage - 1][index]
+        fields = unpack(value, DESCRIPTOR_FIELDS)
+        view = decap_model.header_view(data, offset)
+        step = {"stage": stage, "name": loaded.name(stage, index), "fields": fields, "view": view,
+                "flags": view[fields["FLAG_PLACE"]]}
+        steps.append(step)
+        try:
+            length, found_class, outcome, record = decap_model.parse_stage(value, data, valid_length,
+                                                                           loaded.table, offset)
+        except decap_model.Flagged as flag:
+            step["reason"] = flag.reason
+            return steps
+        step.update(length=length, outcome=outcome, record=record)
+        if outcome == "end":
+            return steps
+        offset += length
+        context = fields["NEXT_CTX"]
+    steps[-1]["too_deep"] = True
+    return steps
+
+
+def window_features(beats, loaded):
+    steps = trace(beats, loaded)
+    features = []
+    for position, step in enumerate(steps):
+        stage, fields, flags = step["stage"], step["fields"], step["flags"]
+        features.append(("kind", step["name"], stage))
+        if "reason" in step:
+            if step["reason"] in (decap_model.REASON_WINDOW, decap_model.REASON_DESCRIPTOR):
+                features.append(("reason", step["reason"], stage))
+            continue
+        following = steps[position + 1]["name"] if position + 1 < len(steps) else None
+        if fields["OVR_CLASS"] and ((flags >> fields["OVR_BIT"]) & 1) == fields["OVR_SENSE"]:
+            features += [("override-bit", bit, (fields["OVR_CLASS"] >> bit) & 1, stage) for bit in range(4)]
+            if fields["IP_KIND"] == 4 and following == "esp":
+                features.append(("fragment-then-esp", stage))
+        if (fields["IP_KIND"] == 0 and 1 <= fields["LEN_MODE"] <= 6 and flags & fields["LEN_MASK"]
+                and step["outcome"] == "continue"):
+            features.append(("length-mode", fields["LEN_MODE"], stage))
+        if fields["IP_KIND"] == 0 and fields["NXT_KIND"] == 6:
+            place = fields["NXT_PLACE"]
+            destination = decap_model.big_endian(step["view"], place + 2, 2)
+            source = decap_model.big_endian(step["view"], place, 2)
+            if (not decap_model.classify(loaded.table, KIND_UDP_DST, destination)
+                    and decap_model.classify(loaded.table, KIND_UDP_SRC, source)):
+                features.append(("udp-source", stage))
+        fragment = step["record"].get("fragment")
+        if fields["TERMINAL"] == 2:
+            if fragment:
+                features.append(("fragment-esp", stage))
+            elif step["record"].get("esp"):
+                features.append(("esp", stage))
+            else:
+                features.append(("ike", stage))
+        if fields["TERMINAL"] == 1 and not fragment:
+            features.append(("terminal-end", stage))
+        if step.get("too_deep"):
+            features.append(("too-deep", stage))
+    if decode_record(model_record(beats, loaded.table, loaded.memories, loaded.stages))["ID_OVERFLOW"]:
+        features.append(("id-overflow",))
+    return steps, features
+
+
+def random_quotas(stages):
+    quotas = {("too-deep", stages): 10, ("id-overflow",): 10}
+    for stage in range(1, stages + 1):
+        for name in HEADER_KINDS:
+            quotas[("kind", name, stage)] = 6
+        for feature, count in (("udp-source", 4), ("esp", 4), ("ike", 3), ("fragment-esp", 3), ("terminal-end", 3)):
+            quotas[(feature, stage)] = count
+        for bit in range(4):
+            for value in (0, 1):
+                quotas[("override-bit", bit, value, stage)] = 3
+        for mode in range(1, 7):
+            quotas[("length-mode", mode, stage)] = 3
+        quotas[("reason", decap_model.REASON_WINDOW, stage)] = 4
+        quotas[("reason", decap_model.REASON_DESCRIPTOR, stage)] = 3
+        if 2 <= stage < stages:
+            quotas[("fragment-then-esp", stage)] = 3
+    return quotas
+
+
+# header synthesis from descriptors
+
+class Lookups:
+    def __init__(self, table):
+        self.classes = {}
+        for entry in table:
+            fields = unpack(entry, decap_model.CLASS_FIELDS)
+            if not fields["CLASS"]:
+                continue
+            for kind in range(16, 22):
+                if (fields["KINDS"] >> (kind - 16)) & 1:
+                    self.classes.setdefault(kind, {}).setdefault(fields["VALUE"], fields["CLASS"])
+
+    def values(self, kind, found_class):
+        return [value for value, match in self.classes.get(kind, {}).items() if match == found_class]
+
+    def reachable(self, kind):
+        return sorted(set(self.classes.get(kind, {}).values()))
+
+    def unmatched(self, rng, kind):
+        width = 16 if kind in (KIND_ETHERTYPE, KIND_UDP_DST, KIND_UDP_SRC) else 8
+        while True:
+            value = rng.getrandbits(width)
+            if value not in self.classes.get(kind, {}):
+                return value
+
+
+class Goal:
+    def __init__(self, stage, matches, hows=None, classes=None, **extra):
+        self.stage = stage
+        self.matches = matches
+        self.hows = hows
+        self.classes = classes
+        self.extra = extra
+
+
+def feature_goal(feature, synthesis):
+    loaded = synthesis.loaded
+    kind, stage = feature[0], feature[-1]
+
+    if kind == "kind":
+        return Goal(stage, lambda stage, index, fields: loaded.name(stage, index) == feature[1])
+    if kind == "udp-source":
+        sources = set(synthesis.lookups.reachable(KIND_UDP_SRC))
+        return Goal(stage, lambda stage, index, fields: fields["NXT_KIND"] == 6 and fields["IP_KIND"] == 0,
+                    {"lookup"}, sources, source=True)
+    if kind in ("esp", "ike"):
+        return Goal(stage, lambda stage, index, fields: fields["TERMINAL"] == 2,
+                    marker="zero" if kind == "ike" else "nonzero")
+    if kind == "fragment-esp":
+        return Goal(stage, lambda stage, index, fields: fields["TERMINAL"] == 2 and fields["IP_KIND"] == 4,
+                    fragment=True)
+    if kind == "terminal-end":
+        return Goal(stage, lambda stage, index, fields: fields["TERMINAL"] == 1)
+    if kind == "length-mode":
+        mode = feature[1]
+        return Goal(stage, lambda stage, index, fields: (fields["IP_KIND"] == 0 and fields["LEN_MODE"] == mode
+                                                         and fields["LEN_MASK"] and not fields["TERMINAL"]),
+                    {"lookup", "override"}, length=True)
+    if kind == "override-bit":
+        bit, value = feature[1], feature[2]
+        return Goal(stage, lambda stage, index, fields: (fields["OVR_CLASS"] and not fields["TERMINAL"]
+                                                         and (fields["OVR_CLASS"] >> bit) & 1 == value),
+                    {"override"})
+    if kind == "fragment-then-esp":
+        return Goal(stage, lambda stage, index, fields: fields["IP_KIND"] == 4 and fields["OVR_CLASS"]
+                    and not fields["TERMINAL"], {"override"})
+    if kind == "reason" and feature[1] == decap_model.REASON_WINDOW:
+        return Goal(stage, lambda stage, index, fields: loaded.name(stage, index) != "unexpected", cut=True)
+    if kind == "reason":
+        return Goal(stage, lambda stage, index, fields: fields["CLASS0"] >= 2 and not fields["TERMINAL"]
+                    and not fields["IP_KIND"], {"class0"})
+    if kind == "too-deep":
+        return Goal(stage, lambda stage, index, fields: (loaded.name(stage, index) != "unexpected"
+                                                         and not fields["TERMINAL"]), {"lookup", "override"})
+    return None
+
+
+class Synthesis:
+    def __init__(self, loaded, counts):
+        self.loaded = loaded
+        self.lookups = Lookups(loaded.table)
+        self.counts = counts
+        self.option_cache = {}
+
+    def weight(self, name, stage):
+        if name == "unexpected":
+            return 0.04
+        return 1.0 / (1 + self.counts.get(("kind", name, stage), 0)) ** 1.5
+
+    def options(self, stage, index):
+        if (stage, index) in self.option_cache:
+            return self.option_cache[(stage, index)]
+        fields = unpack(self.loaded.memories[stage - 1][index], DESCRIPTOR_FIELDS)
+        options = []
+        if self.loaded.name(stage, index) == "unexpected":
+            pass
+        elif fields["TERMINAL"] in (1, 2):
+            options.append(("end", None))
+        else:
+            lookup_kind = LOOKUP_KINDS.get(fields["NXT_KIND"])
+            if fields["NXT_KIND"] == 6 and fields["IP_KIND"] == 0:
+                kinds = (KIND_UDP_DST, KIND_UDP_SRC)
+            elif fields["IP_KIND"] and fields["NXT_KIND"] not in (2, 3):
+                kinds = ()
+            else:
+                kinds = (lookup_kind,) if lookup_kind else ()
+            for found_class in sorted({match for kind in kinds for match in self.lookups.reachable(kind)}):
+                options.append(("lookup", found_class))
+            if fields["OVR_CLASS"]:
+                options.append(("override", fields["OVR_CLASS"]))
+            options.append(("class0", 0))
+            if fields["IP_KIND"] in (1, 3, 4):
+                options.append(("fragment", None))
+        self.option_cache[(stage, index)] = (fields, options)
+        return fields, options
+
+    def target(self, fields, how, found_class):
+        if how in ("lookup", "override") or (how == "class0" and fields["CLASS0"] == 0):
+            return program.address(fields["NEXT_CTX"], found_class)
+        return None
+
+    def reachable(self, goal):
+        good = {goal.stage: {index for index in range(128)
+                             if goal.matches(goal.stage, index, self.options(goal.stage, index)[0])}}
+        for stage in range(goal.stage - 1, 0, -1):
+            good[stage] = set()
+            for index in range(128):
+                fields, options = self.options(stage, index)
+                if any(self.target(fields, how, found_class) in good[stage + 1] for how, found_class in options):
+                    good[stage].add(index)
+        return good
+
+    def option_weight(self, stage, fields, how, found_class):
+        target = self.target(fields, how, found_class)
+        if target is None:
+            return 0.25 if how == "end" or (how == "class0" and fields["CLASS0"] == 1) else 0.05
+        if stage == self.loaded.stages:
+            return 0.3
+        return self.weight(self.loaded.name(stage + 1, target), stage + 1)
+
+    def header(self, rng, fields, how, found_class, room, extra):
+        ip_kind = fields["IP_KIND"]
+        if ip_kind in (1, 2, 3):
+            return self.ip_header(rng, fields, how, found_class)
+        if ip_kind == 4:
+            return self.fragment_header(rng, fields, how, found_class, extra)
+        if ip_kind == 5:
+            return self.extension_header(rng, fields, how, found_class)
+        for _ in range(40):
+            header = self.generic_header(rng, fields, how, found_class, room, extra)
+            if header is not None:
+                return header
+        return None
+
+    def protocol(self, rng, fields, how, found_class):
+        kind = LOOKUP_KINDS.get(fields["NXT_KIND"]) if fields["NXT_KIND"] in (2, 3) else None
+        if how == "lookup":
+            return rng.choice(self.lookups.values(kind, found_class))
+        candidates = [protocol for protocol in TRANSPORT_PROTOCOLS
+                      if kind is None or protocol not in self.lookups.classes.get(kind, {})]
+        return rng.choice(candidates)
+
+    def ip_header(self, rng, fields, how, found_class):
+        version = {1: 4, 2: 6}.get(fields["IP_KIND"], rng.choice([4, 6]))
+        protocol = self.protocol(rng, fields, how, found_class)
+        if version == 6:
+            return ipv6(protocol, b"", random_address(rng, 6), random_address(rng, 6))
+        options = {"ihl": rng.choice([5] * 6 + [6, 7])}
+        if how == "fragment":
+            options["fragment_offset"] = rng.randrange(1, 8192)
+        elif rng.random() < 0.1:
+            options["more_fragments"] = True
+        return ipv4(protocol, b"", random_address(rng, 4), random_address(rng, 4), **options)
+
+    def fragment_header(self, rng, fields, how, found_class, extra):
+        more = rng.random() < 0.5
+        offset = 0
+        if how == "fragment" or extra.get("fragment"):
+            offset = rng.randrange(1, 8192)
+        elif fields["OVR_CLASS"]:
+            more = how == "override"
+        protocol = self.protocol(rng, fields, how, found_class) if how != "override" else rng.choice([17, 6, 50])
+        if fields["TERMINAL"] == 2 and not extra.get("fragment"):
+            marker = extra.get("marker") or rng.choice(["zero", "nonzero", "nonzero", "fragment"])
+            if marker == "zero":
+                protocol, offset, more = 0, 0, False
+            elif marker == "fragment":
+                offset = rng.randrange(1, 8192)
+            elif protocol == 0 and not more:
+                more = True
+        return ipv6_fragment(protocol, b"", offset, more, rng.getrandbits(32))
+
+    def extension_header(self, rng, fields, how, found_class):
+        protocol = self.protocol(rng, fields, how, found_class)
+        units = rng.choice([0, 0, 1, 2])
+        return bytes([protocol, units]) + payload_bytes(rng, 6 + 8 * units)
+
+    def generic_header(self, rng, fields, how, found_class, room, extra):
+        fixed = {}
+
+        def put(position, data):
+            for step, byte in enumerate(data):
+                if fixed.get(position + step, byte) != byte:
+                    return False
+                fixed[position + step] = byte
+            return True
+
+        # next-protocol field
+        place = fields["NXT_PLACE"]
+        kind = fields["NXT_KIND"]
+        if kind == 5:
+            words = rng.choice([1, 1, 2, 3, 4]) if how != "class0" or rng.random() < 0.7 else rng.choice([0, 5, 6])
+            put(0, [words])
+            if 1 <= words <= 4:
+                next_type = (rng.choice(self.lookups.values(KIND_GTPU_EXT, found_class)) if how == "lookup"
+                             else self.lookups.unmatched(rng, KIND_GTPU_EXT))
+                put(4 * words - 1, [next_type])
+        elif kind == 6:
+            destination_values = self.lookups.values(KIND_UDP_DST, found_class) if how == "lookup" else []
+            source_values = self.lookups.values(KIND_UDP_SRC, found_class) if how == "lookup" else []
+            if source_values and (not destination_values or extra.get("source") or rng.random() < 0.6):
+                destination, source = self.lookups.unmatched(rng, KIND_UDP_DST), rng.choice(source_values)
+            elif destination_values:
+                destination, source = rng.choice(destination_values), rng.getrandbits(16)
+            else:
+                destination = self.lookups.unmatched(rng, KIND_UDP_DST)
+                source = self.lookups.unmatched(rng, KIND_UDP_SRC)
+            put(place, source.to_bytes(2, "big") + destination.to_bytes(2, "big"))
+        elif kind in (1, 2, 3, 4) and how != "override":
+            lookup_kind = LOOKUP_KINDS[kind]
+            width = 2 if kind == 1 else 1
+            next_value = (rng.choice(self.lookups.values(lookup_kind, found_class)) if how == "lookup"
+                          else self.lookups.unmatched(rng, lookup_kind))
+            put(place, next_value.to_bytes(width, "big"))
+        if fields["TERMINAL"] == 2:
+            marker = extra.get("marker") or ("zero" if rng.random() < 0.3 else "nonzero")
+            word = 0 if marker == "zero" else rng.getrandbits(32) or 1
+            if not put(0, word.to_bytes(4, "big")):
+                return None
+
+        # flag byte, then the length it gives
+        flag_place = fields["FLAG_PLACE"]
+        mbz_fault = rng.random() < 0.03
+        if flag_place in fixed:
+            flags = fixed[flag_place]
+        else:
+            flags = rng.getrandbits(8)
+            if rng.random() < 0.5 and not extra.get("length"):
+                flags &= ~fields["LEN_MASK"] | (rng.getrandbits(8) & rng.getrandbits(8))
+            if not mbz_fault:
+                flags &= ~fields["MBZ_MASK"] & 0xFF
+        if fields["OVR_CLASS"]:
+            wanted = fields["OVR_SENSE"] if how == "override" else 1 - fields["OVR_SENSE"]
+            flags = (flags & ~(1 << fields["OVR_BIT"])) | (wanted << fields["OVR_BIT"])
+        if not put(flag_place, [flags]):
+            return None
+        if flags & fields["MBZ_MASK"] and not mbz_fault:
+            return None
+        if extra.get("length") and not flags & fields["LEN_MASK"]:
+            return None
+        if fields["MBZ_VER"]:
+            version = rng.getrandbits(8) if mbz_fault else rng.getrandbits(8) & 0xF8
+            if flag_place + 1 in fixed:
+                if fixed[flag_place + 1] & 0x07 and not mbz_fault:
+                    return None
+            else:
+                put(flag_place + 1, [version])
+        length = 2 * fields["FIXED_LEN"] + decap_model.variable_length(fields["LEN_MODE"], flags & fields["LEN_MASK"])
+        if length > room:
+            return None
+
+        # a GTP-U extension of a bad word count still carries its count byte
+        size = length
+        if max(fixed) >= length:
+            if kind != 5 or 1 <= fixed[0] <= 4:
+                return None
+            size = max(fixed) + 1
+        return bytes(fixed.get(index, rng.getrandbits(8)) for index in range(size))
+
+    def window(self, rng, goal=None):
+        loaded = self.loaded
+        good = self.reachable(goal) if goal else {}
+        extra = goal.extra if goal else {}
+        tags = [(rng.choice([0x8100, 0x88A8]), rng.randrange(4096)) for _ in range(rng.choice([0, 0, 0, 1, 2]))]
+        entry_classes = [found_class for found_class in self.lookups.reachable(KIND_ETHERTYPE)
+                         if not goal or program.address(0, found_class) in good[1]]
+        if not entry_classes:
+            return None
+        weights = [self.weight(loaded.name(1, program.address(0, found_class)), 1) for found_class in entry_classes]
+        found_class = rng.choices(entry_classes, weights)[0]
+        ethertype = rng.choice(self.lookups.values(KIND_ETHERTYPE, found_class))
+        packet = ethernet(ethertype, b"", tags, rng.randrange(1, 4096), rng.randrange(1, 4096))
+        headers = []
+        index = program.address(0, found_class)
+        for stage in range(1, loaded.stages + 1):
+            fields, options = self.options(stage, index)
+            if goal and stage < goal.stage:
+                options = [(how, found_class) for how, found_class in options
+                           if self.target(fields, how, found_class) in good[stage + 1]]
+            elif goal and stage == goal.stage:
+                options = [(how, found_class) for how, found_class in options
+                           if (goal.hows is None or how in goal.hows)
+                           and (goal.classes is None or found_class in goal.classes)]
+            options = [(how, found_class, self.option_weight(stage, fields, how, found_class))
+                       for how, found_class in options]
+            header = None
+            while options and header is None:
+                choice = rng.choices(range(len(options)), [weight for _, _, weight in options])[0]
+                how, next_class, _ = options.pop(choice)
+                room = 128 - len(packet) if rng.random() < 0.9 or goal else 200
+                header = self.header(rng, fields, how, next_class, room,
+                                     extra if goal and stage == goal.stage else {})
+            if header is None:
+                return None
+            headers.append((stage, len(packet), len(header), loaded.name(stage, index)))
+            packet += header
+            index = self.target(fields, how, next_class)
+            if index is None:
+                break
+        packet += payload_bytes(rng, rng.choice([0, 8, 24, 64, 128]))
+        return packet, headers
+
+
+def synthesized_window(rng, synthesis, goal=None):
+    drawn = synthesis.window(rng, goal)
+    if drawn is None:
+        return None
+    packet, headers = drawn
+    notes = []
+    valid_length = None
+    cut_here = [header for header in headers if goal and goal.extra.get("cut") and header[0] == goal.stage]
+    if headers and (cut_here or rng.random() < 0.12):
+        _, start, length, _ = rng.choice(cut_here or headers)
+        if length > 1 and start + 1 < 128:
+            valid_length = rng.randrange(start + 1, min(start + length, 129))
+            notes.append(f"cut{valid_length}")
+    if rng.random() < 0.04 and not goal:
+        packet = corrupt(rng, packet, headers[-1][1] + headers[-1][2] if headers else 14)
+        notes.append("corrupt")
+    beats = None
+    length = len(packet[:128]) if valid_length is None else valid_length
+    if length <= 64 and rng.random() < 0.05:
+        beats = 2
+        notes.append("empty-second-beat")
+    window = make_window(packet, tuser=rng.getrandbits(1), beats=beats, valid_length=valid_length, rng=rng,
+                         second_tuser=rng.getrandbits(1))
+    label = "-".join(["walk"] + [name for _, _, _, name in headers] + notes)
+    return label, window
+
+
+def shifted_random_set(stages, seed, count=600, reserve=120):
+    logical = program.shifted_program(stages)
+    loaded = program.permuted(logical, seed, source_port_entry=15)
+    cases = CaseSet(f"random{seed}", stages, loaded, logical)
+    rng = random.Random(seed)
+    quotas = random_quotas(stages)
+    counts = {}
+    synthesis = Synthesis(loaded, counts)
+    failures = {}
+
+    def accept(label, window, features):
+        cases.add(label, window)
+        for feature in features:
+            counts[feature] = counts.get(feature, 0) + 1
+
+    # aim each draw at a feature still short of its quota
+    attempts = 0
+    while len(cases.cases) < count - reserve and attempts < 20000:
+        attempts += 1
+        short = [feature for feature, need in quotas.items()
+                 if counts.get(feature, 0) < need and failures.get(feature, 0) < 100]
+        if not short:
+            break
+        feature = rng.choice(short)
+        drawn = synthesized_window(rng, synthesis, feature_goal(feature, synthesis))
+        if drawn is None:
+            failures[feature] = failures.get(feature, 0) + 1
+            continue
+        _, features = window_features(drawn[1], loaded)
+        if any(counts.get(found, 0) < quotas.get(found, 0) for found in features):
+            accept(*drawn, features)
+        if feature not in features:
+            failures[feature] = failures.get(feature, 0) + 1
+
+    # ordinary stacks and free walks for the rest
+    while len(cases.cases) < count:
+        drawn = random_window(rng, stages) if rng.random() < 0.4 else synthesized_window(rng, synthesis)
+        if drawn:
+            accept(*drawn, window_features(drawn[1], loaded)[1])
+    missing = {feature: counts.get(feature, 0) for feature, need in quotas.items() if counts.get(feature, 0) < need}
+    return cases, missing
+
+
+def coverage_table(cases):
+    counts = {}
+    for _, window in cases.cases:
+        for feature in window_features(window, cases.program)[1]:
+            counts[feature] = counts.get(feature, 0) + 1
+    stages = range(1, cases.stages + 1)
+    rows = [(name, [counts.get(("kind", name, stage), 0) for stage in stages])
+            for name in HEADER_KINDS + ("unexpected",)]
+    rows.append(("udp source match", [counts.get(("udp-source", stage), 0) for stage in stages]))
+    rows.append(("esp", [counts.get(("esp", stage), 0) for stage in stages]))
+    rows.append(("ike marker", [counts.get(("ike", stage), 0) for stage in stages]))
+    rows.append(("fragment at esp", [counts.get(("fragment-esp", stage), 0) for stage in stages]))
+    rows.append(("fragment, then esp", [counts.get(("fragment-then-esp", stage), 0) for stage in stages]))
+    rows.append(("terminal 1", [counts.get(("terminal-end", stage), 0) for stage in stages]))
+    for mode in range(1, 7):
+        rows.append((f"len mode {mode}", [counts.get(("length-mode", mode, stage), 0) for stage in stages]))
+    for bit in range(4):
+        rows.append((f"override bit {bit} 0/1", [f"{counts.get(('override-bit', bit, 0, stage), 0)}/"
+                                               f"{counts.get(('override-bit', bit, 1, stage), 0)}"
+                                               for stage in stages]))
+    rows.append(("reason 3 here", [counts.get(("reason", 3, stage), 0) for stage in stages]))
+    rows.append(("reason 7 here", [counts.get(("reason", 7, stage), 0) for stage in stages]))
+    rows.append(("too deep", [counts.get(("too-deep", stage), 0) for stage in stages]))
+    print(f"  {cases.name}: headers and features by stage, {counts.get(('id-overflow',), 0)} with ID_OVERFLOW")
+    print("  " + f"{'':20s}" + "".join(f"{f'stage {stage}':>10s}" for stage in stages))
+    for name, values in rows:
+        print("  " + f"{name:20s}" + "".join(f"{value:>10}" for value in values))
 
 
 def malformed_memory():
     memory = program.descriptors()
-
-    def with_field(value, name, field_value):
-        high, low = decap_model.DESCRIPTOR_FIELDS[name]
-        mask = ((1 << (high - low + 1)) - 1) << low
-        return (value & ~mask) | (field_value << low)
-
+    with_field = program.with_field
     memory[program.address(program.CTX_INNER_MPLS, program.IP_BY_VERSION)] = with_field(
         program.INNER_IP_BY_VERSION, "TERMINAL", 3)
     memory[program.address(program.CTX_INNER_IP, program.IPV6_EXTENSION)] = with_field(
@@ -745,7 +1288,10 @@ def malformed_memory():
 
 
 def malformed_set(stages):
-    cases = CaseSet("malformed", stages, memory=malformed_memory())
+    memory = malformed_memory()
+    names = {index: program.HEADER_NAMES.get(value, "changed") for index, value in memory.items()}
+    loaded = program.Program(program.class_table(), [memory] * stages, [names] * stages, broadcast=True)
+    cases = CaseSet("malformed", stages, loaded)
     add = cases.add
     rng = random.Random(99)
     body = bytes(range(64))
@@ -865,9 +1411,10 @@ def hex_lines(values, digits):
 
 def write_set(cases, folder):
     os.makedirs(folder, exist_ok=True)
-    writes = program.register_writes(cases.table, cases.memory)
+    writes = cases.program.register_writes()
     beats = [beat for _, window in cases.cases for beat in window]
     records = [cases.record(window) for _, window in cases.cases]
+    cases.check_reference(records)
     files = {
         "meta.hex": hex_lines([cases.stages, len(writes), len(cases.cases), len(beats)], 8),
         "writes.hex": hex_lines([(address << 32) | data for address, data in writes], 12),
@@ -976,6 +1523,67 @@ def self_test():
     expect("esp directions share the hash", forward["HASH"], backward["HASH"])
     expect("esp record", (forward["ESP"], forward["TUPLE"], forward["ID0_KIND"], forward["ID0"]), (1, 0, 5, 0xABCD))
 
+    # permuted programs give the records of their source
+    stages = 5
+    rng = random.Random(77)
+    standard = program.standard_program(stages)
+    shuffled = permuted_standard(stages, 2)
+    windows = [window for _, window in directed_set(stages).cases]
+    while len(windows) < 300:
+        drawn = random_window(rng, stages)
+        if drawn:
+            windows.append(drawn[1])
+    differ = [index for index, window in enumerate(windows)
+              if model_record(window, standard.table, standard.memories, stages)
+              != model_record(window, shuffled.table, shuffled.memories, stages)]
+    expect("permuted standard program, windows with other records", len(differ), 0)
+    logical = program.shifted_program(stages)
+    loaded = program.permuted(logical, 1, source_port_entry=15)
+    synthesis = Synthesis(loaded, {})
+    walks = []
+    while len(walks) < 300:
+        drawn = synthesized_window(rng, synthesis)
+        if drawn:
+            walks.append(drawn[1])
+    differ = [index for index, window in enumerate(walks)
+              if model_record(window, logical.table, logical.memories, stages)
+              != model_record(window, loaded.table, loaded.memories, stages)]
+    expect("permuted shifted program, windows with other records", len(differ), 0)
+
+    # numbering and writes of the permuted program
+    entries = [unpack(entry, decap_model.CLASS_FIELDS) for entry in shuffled.table]
+    overrides = {program.field(value, "OVR_CLASS") for memory in shuffled.memories for value in memory.values()}
+    expect("classes in use", len(({entry["CLASS"] for entry in entries} | overrides) - {0}), 15)
+    expect("entry 14 is the live UDP source entry", (entries[14]["VALUE"], entries[14]["KINDS"] >> 5 & 1,
+                                                    entries[14]["CLASS"] != 0), (4500, 1, True))
+    writes = [data for register, data in shuffled.register_writes() if register == program.REGISTER_DESC_WRITE]
+    expect("descriptor writes per stage, none broadcast",
+           sorted({(data >> 8 & 0xF, data >> 15 & 1) for data in writes}), [(stage, 0) for stage in range(1, 6)])
+    entry_names = [standard.name(1, program.address(0, found_class)) for found_class in (1, 2, 3)]
+    shuffled_names = [shuffled.name(1, program.address(0, decap_model.classify(shuffled.table, KIND_ETHERTYPE, value)))
+                      for value in (0x0800, 0x86DD, 0x8847)]
+    expect("stage 1 context 0 holds the Ethernet payload headers", shuffled_names, entry_names)
+
+    # the shifted program puts UDP with source port 4500 at every stage
+    ethertypes = {found_class: value for value, kinds, found_class in program.SHIFTED_ENTRIES
+                  if KIND_ETHERTYPE in kinds}
+    expect("shifted program, EtherTypes of UDP and the test label",
+           (program.UDP in ethertypes, program.TEST_LABEL in ethertypes), (True, True))
+    udp_ethertype = ethertypes.get(program.UDP, 0)
+    label_ethertype = ethertypes.get(program.TEST_LABEL, 0)
+    for stage in range(1, stages + 1):
+        inner = udp(4500, 33000, esp(0x5A5A0001, bytes(16)))
+        if stage == 1:
+            packet = ethernet(udp_ethertype, inner)
+        else:
+            labels = [(0x0100 + index) << 4 for index in range(stage - 2)] + [udp_ethertype << 4]
+            packet = ethernet(label_ethertype, mpls(labels, inner, ttl=0))
+        steps, found = window_features(make_window(packet), loaded)
+        names = [step["name"] for step in steps]
+        wanted = ["test-label"] * (stage - 1) + ["udp"] + (["esp"] if stage < stages else [])
+        expect(f"shifted program, udp from 4500 at stage {stage}",
+               (names, ("udp-source", stage) in found), (wanted, True))
+
     if failures:
         print(f"{len(failures)} self-test checks failed")
         return 1
@@ -985,7 +1593,7 @@ def self_test():
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the decap_slice case sets from the reference model.")
-    parser.add_argument("--stages", type=int, default=6)
+    parser.add_argument("--stages", type=int, default=5)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
@@ -995,12 +1603,19 @@ def main():
         parser.error("--stages must be 1 to 15")
     stages = arguments.stages
     depth_cases, depth_coverage = depth_set(stages)
+    shifted_missing = {}
+
+    def shifted_set(stages):
+        cases, missing = shifted_random_set(stages, 1)
+        shifted_missing.update(missing)
+        return cases
+
     builders = {
         "directed": lambda: directed_set(stages),
         "workload": lambda: workload_set(stages),
         "depth": lambda: depth_cases,
         "bursts": lambda: bursts_set(stages),
-        "random1": lambda: random_set(stages, 1),
+        "random1": lambda: shifted_set(stages),
         "random2": lambda: random_set(stages, 2),
         "malformed": lambda: malformed_set(stages),
     }
@@ -1008,9 +1623,15 @@ def main():
         cases = builders[name]()
         records = write_set(cases, os.path.join(arguments.out, name))
         summary(name, cases, records)
+        if name.startswith("random"):
+            coverage_table(cases)
     with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
         handle.write(f"These case sets are generated by ``python3 model/gen_cases.py --stages {stages} "
                      "--out tests/cases`` and must not be edited by hand.\n")
+    if shifted_missing:
+        print("random1 misses its quota for: " + ", ".join(f"{feature} ({count})"
+                                                         for feature, count in shifted_missing.items()))
+        return 1
     missing = [f"depth {depth} {beats}-beat {'tunnelled' if tunnelled else 'plain'}"
                for depth in range(stages + 2) for beats in (1, 2) for tunnelled in (False, True)
                if not depth_coverage.get((depth, (beats, tunnelled)))]

@@ -913,7 +913,7 @@ module decap_slice_tb;
     step = "malformed";
     ready_low_percent = 30;
     gap_percent = 20;
-    beat_gap_percent = 30;
+    beat_gap_percent = 60;
     gap_max = 4;
     queue_windows(0, window_total);
     wait_drain();

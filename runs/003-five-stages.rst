@@ -102,7 +102,7 @@ Results
      - 0
    * - Scan
      - 16 chains, 929 to 941 flops
-     - 16 chains, 844 to 847 flops, 7 lockup latches
+     - 16 chains, 844 to 847 flops, 8 lockup latches
 
 The worst slack after global placement was on the AXI4-Lite read data registers (``araddr``
 decode to ``s_axil_rdata``), which the repair of long wires in the detailed-placement stage

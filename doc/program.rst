@@ -457,10 +457,12 @@ files, one value per line, in hexadecimal.
      - 600 random stacks (seed 2) with the permuted program of seed 2, with cut windows,
        damaged bytes, garbage bytes past the valid length and a few ``tkeep`` gaps
    * - ``malformed``
-     - Overlong windows, every reason code, and reserved descriptor codes
+     - Overlong windows, every reason code, reserved descriptor codes, and UDP at stage 1
+       behind a disabled source entry
 
 The ``malformed`` set loads a changed program. Five descriptors carry a
-reserved code or ``CLASS0`` 3, as the table below gives, and the rest is the
+reserved code or ``CLASS0`` 3, context 0 holds the UDP descriptor at class 5,
+and three class entries differ, as the tables below give. The rest is the
 standard program.
 
 .. list-table::
@@ -485,6 +487,42 @@ standard program.
    * - 0x34
      - Inner Ethernet
      - ``CLASS0`` 3
+   * - 0x05
+     - UDP after EtherType 0x0011
+     - The UDP descriptor, 0x4200000003000004
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 26 10 42
+
+   * - Entry
+     - ``VALUE``
+     - Kinds
+     - Class
+     - Register value
+   * - 4
+     - 17
+     - IP protocol, EtherType
+     - 5
+     - 0x05030011
+   * - 5
+     - 4500
+     - UDP source
+     - 0
+     - 0x00201194
+   * - 7
+     - 47
+     - IP protocol
+     - 6
+     - 0x0602002F
+
+Protocol 43 is used by no window of the set, so GRE moves into its entry.
+A UDP header at stage 1 with source port 4500 and an unmatched destination
+port passes over the disabled entry 5, gets class 11 from entry 12 and is
+followed by ESP. Any other unmatched source port ends the walk there as
+plain UDP. The generator checks that every window without EtherType 0x0011
+gives the same record when the class table and address 0x05 are those of
+the standard program.
 
 Test programs
 -------------

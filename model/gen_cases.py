@@ -1287,11 +1287,41 @@ def malformed_memory():
     return memory
 
 
-def malformed_set(stages):
-    memory = malformed_memory()
+# protocol 43 is walked by no malformed window, so GRE takes its entry and entry 5 holds a
+# disabled twin of 4500 ahead of the live one. Protocol 17 also matches as EtherType 0x0011,
+# which puts UDP at stage 1.
+MALFORMED_ENTRIES = list(program.CLASS_ENTRIES)
+MALFORMED_ENTRIES[4] = (17, [KIND_IP, KIND_ETHERTYPE], program.UDP)
+MALFORMED_ENTRIES[7] = program.CLASS_ENTRIES[5]
+MALFORMED_ENTRIES[5] = (4500, [KIND_UDP_SRC], program.NO_MATCH)
+UDP_ETHERTYPE = 0x0011
+
+
+def broadcast_program(stages, table, memory):
     names = {index: program.HEADER_NAMES.get(value, "changed") for index, value in memory.items()}
-    loaded = program.Program(program.class_table(), [memory] * stages, [names] * stages, broadcast=True)
-    cases = CaseSet("malformed", stages, loaded)
+    return program.Program(table, [memory] * stages, [names] * stages, broadcast=True)
+
+
+def malformed_program(stages):
+    memory = malformed_memory()
+    memory[program.address(program.CTX_ETHERNET, program.UDP)] = program.UDP_HEADER
+    return broadcast_program(stages, program.class_table(MALFORMED_ENTRIES), memory)
+
+
+def overlong_window(rng, packet, lengths, tuser=0):
+    beats = []
+    for index, length in enumerate(lengths):
+        data = bytearray(payload_bytes(rng, 64))
+        chunk = packet[64 * index:64 * index + length] if index < 2 else b""
+        data[:len(chunk)] = chunk
+        beats.append({"tdata": int.from_bytes(bytes(data), "little"), "tkeep": (1 << length) - 1,
+                      "tlast": int(index == len(lengths) - 1), "tuser": tuser if index == 0 else 1 - tuser})
+    return beats
+
+
+def malformed_set(stages):
+    before = broadcast_program(stages, program.class_table(), malformed_memory())
+    cases = CaseSet("malformed", stages, malformed_program(stages))
     add = cases.add
     rng = random.Random(99)
     body = bytes(range(64))
@@ -1400,6 +1430,37 @@ def malformed_set(stages):
     add("tkeep-gap-in-second-beat", make_window(udp_packet, rng=rng, clear_bytes=(70,)))
     add("two-beats-empty-second", make_window(udp_packet[:60], beats=2, rng=rng))
     add("garbage-past-valid-length", make_window(udp_packet, valid_length=44, rng=rng))
+
+    # overlong windows with a different valid length in every beat
+    for lengths in ((14, 50, 33), (60, 5, 64), (1, 63, 20), (37, 22, 9), (48, 63, 2), (63, 1, 31),
+                    (20, 45, 64, 7), (55, 12, 3, 64), (33, 61, 40, 18), (2, 30, 58, 11), (62, 9, 27, 44),
+                    (41, 16, 64, 63)):
+        add(f"overlong-{len(lengths)}-beats-keep-" + "-".join(str(length) for length in lengths),
+            overlong_window(rng, udp_packet, lengths, tuser=len(lengths) % 2))
+
+    # source port 4500 at later stages
+    spi = 0x5EC00001
+    add("ipv4-udp-source-4500-esp", make_window(ethernet(0x0800, ipv4(17, udp(4500, 51234, esp(spi, body))))))
+    add("mpls1-ipv6-udp-source-4500-ike", make_window(ethernet(0x8847, mpls([77], ipv6(
+        17, udp(4500, 33000, ike(body))))), tuser=1))
+
+    # the changes for EtherType 0x0011 must leave every window above as it was
+    for index, (label, beats) in enumerate(cases.cases):
+        if cases.record(beats, before) != cases.record(beats):
+            raise AssertionError(f"malformed window {index} ({label}) differs with the changed class table")
+
+    # udp at stage 1 behind the disabled source entry
+    add("ethertype-0x0011-udp-source-4500-esp", make_window(ethernet(UDP_ETHERTYPE, udp(4500, 51234, esp(spi, body)))))
+    add("ethertype-0x0011-udp-source-4500-ike", make_window(ethernet(UDP_ETHERTYPE, udp(4500, 33000, ike(body)))))
+    add("vlan1-ethertype-0x0011-udp-source-4500-esp", make_window(ethernet(
+        UDP_ETHERTYPE, udp(4500, 443, esp(spi + 1, body)), [(0x8100, 9)]), tuser=1))
+    add("vlan2-ethertype-0x0011-udp-source-4500-esp", make_window(ethernet(
+        UDP_ETHERTYPE, udp(4500, 1701, esp(spi + 2, body)), [(0x88A8, 3), (0x8100, 4)])))
+    add("ethertype-0x0011-udp-source-4500-esp-one-beat", make_window(ethernet(
+        UDP_ETHERTYPE, udp(4500, 60000, esp(spi + 3, bytes(8))))))
+    add("ethertype-0x0011-udp-source-0x1234-plain", make_window(ethernet(UDP_ETHERTYPE, udp(0x1234, 51234, body))))
+    add("ethertype-0x0011-udp-destination-4500-esp", make_window(ethernet(
+        UDP_ETHERTYPE, udp(51234, 4500, esp(spi + 4, body)))))
     return cases
 
 
@@ -1583,6 +1644,17 @@ def self_test():
         wanted = ["test-label"] * (stage - 1) + ["udp"] + (["esp"] if stage < stages else [])
         expect(f"shifted program, udp from 4500 at stage {stage}",
                (names, ("udp-source", stage) in found), (wanted, True))
+
+    # the malformed program puts udp at stage 1, with a disabled source entry ahead of the live one
+    malformed = malformed_program(stages)
+    entries = [unpack(entry, decap_model.CLASS_FIELDS) for entry in malformed.table]
+    source_bit = 1 << (KIND_UDP_SRC - 16)
+    disabled = [index for index, entry in enumerate(entries) if not entry["CLASS"] and entry["KINDS"] == source_bit]
+    live = [index for index, entry in enumerate(entries) if entry["CLASS"] and entry["KINDS"] & source_bit]
+    twin = bool(disabled and live) and disabled[0] < live[0] and entries[disabled[0]]["VALUE"] == entries[live[0]]["VALUE"]
+    steps = trace(make_window(ethernet(UDP_ETHERTYPE, udp(4500, 51234, esp(0x5EC00001, bytes(16))))), malformed)
+    expect("malformed program, disabled twin of 4500 and udp at stage 1",
+           (twin, [step["name"] for step in steps]), (True, ["udp", "esp"]))
 
     if failures:
         print(f"{len(failures)} self-test checks failed")

@@ -1,0 +1,14 @@
+# laypnr's own commands and options, which the layout scripts take by name through their hook
+# and tool_options procs
+
+# the tree builder spends skew on timing unless a limit bounds it
+proc options_clock_tree {} {
+  global clock_max_skew clock_max_slew
+  list -max_skew $clock_max_skew -max_slew $clock_max_slew
+}
+
+# estimates on global routes then foretell the extraction of the routed wires
+proc hook_global_route {} {
+  global extraction_rules
+  set_extraction_rules_file $extraction_rules
+}

@@ -7,7 +7,7 @@ export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(op
 export MODEL_FILES ?= models/fakeram7_64x256.sv models/fakeram7_128x64.sv
 OPENROAD ?= openroad
 
-FLOW_SETTINGS = flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl
 SYNTH_INPUTS = design.json $(RTL_FILES) $(MODEL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl constraints/func.sdc tools/tools.mk
 FLOORPLAN_INPUTS = $(FLOW_DIR)/synth/$(TOP).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_replace.tcl flow/grid.tcl $(FLOW_SETTINGS)
@@ -16,11 +16,20 @@ SCAN_INPUTS = $(FLOW_DIR)/place/$(TOP).odb flow/scan.tcl $(FLOW_SETTINGS)
 DETAIL_INPUTS = $(FLOW_DIR)/scan/$(TOP).odb flow/detail.tcl $(FLOW_SETTINGS)
 UNITS_INPUTS = $(FLOW_DIR)/synth/$(TOP).v flow/units.tcl $(FLOW_SETTINGS)
 PICTURE_INPUTS = $(FLOW_DIR)/detail/$(TOP).def flow/picture.tcl flow/settings.tcl
+CTS_INPUTS = $(FLOW_DIR)/detail/$(TOP).odb flow/cts.tcl $(FLOW_SETTINGS)
+ROUTE_INPUTS = $(FLOW_DIR)/cts/$(TOP).odb flow/route.tcl $(FLOW_SETTINGS)
+FINAL_INPUTS = $(FLOW_DIR)/route/$(TOP).odb flow/final.tcl $(FLOW_SETTINGS)
+GDS_INPUTS = $(FLOW_DIR)/final/$(TOP).def flow/gds.py flow/settings.tcl
+ROUTE_PICTURE_INPUTS = $(FLOW_DIR)/route/$(TOP).def flow/picture.tcl flow/settings.tcl
+VIEW_DIR = build/views
+VIEWS_INPUTS = $(FLOW_DIR)/final/$(TOP).odb flow/views.tcl $(FLOW_SETTINGS)
 
 .PHONY: placed synth units floorplan place scan detail picture clean-flow FORCE \
-  ci function equivalence early checks selftest
+  ci function equivalence early checks selftest \
+  routed cts route final gds route-picture views
 
 placed: units detail picture
+routed: placed gds route-picture
 
 synth: $(FLOW_DIR)/synth/$(TOP).v
 units: $(FLOW_DIR)/synth/units.rpt
@@ -29,6 +38,12 @@ place: $(FLOW_DIR)/place/$(TOP).odb
 scan: $(FLOW_DIR)/scan/$(TOP).odb
 detail: $(FLOW_DIR)/detail/$(TOP).odb
 picture: $(FLOW_DIR)/detail/$(TOP).png
+cts: $(FLOW_DIR)/cts/$(TOP).odb
+route: $(FLOW_DIR)/route/$(TOP).odb
+final: $(FLOW_DIR)/final/$(TOP).odb
+gds: $(FLOW_DIR)/final/$(TOP).gds
+route-picture: $(FLOW_DIR)/route/$(TOP).png
+views: $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib $(VIEW_DIR)/$(TOP).sdc
 
 # a stage is redone when the content of its inputs changes, because its stamp of their hashes
 # is rewritten only when they differ
@@ -45,6 +60,12 @@ $(eval $(call stamp,scan,$(SCAN_INPUTS)))
 $(eval $(call stamp,detail,$(DETAIL_INPUTS)))
 $(eval $(call stamp,units,$(UNITS_INPUTS)))
 $(eval $(call stamp,picture,$(PICTURE_INPUTS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,final,$(FINAL_INPUTS)))
+$(eval $(call stamp,gds,$(GDS_INPUTS)))
+$(eval $(call stamp,route_picture,$(ROUTE_PICTURE_INPUTS)))
+$(eval $(call stamp,views,$(VIEWS_INPUTS)))
 
 # each stage keeps its log and its run time in seconds beside its checkpoint, and shows the end
 # of its log when it fails
@@ -58,12 +79,36 @@ $(FLOW_DIR)/synth/$(TOP).v: $(FLOW_DIR)/synth/inputs.sha256
 $(FLOW_DIR)/%/$(TOP).odb: $(FLOW_DIR)/%/inputs.sha256
 	$(call timed,$(call place_and_route,flow/$*.tcl),$(@D)/$*.log)
 
+# a stage writes its def beside its database
+$(FLOW_DIR)/%/$(TOP).def: $(FLOW_DIR)/%/$(TOP).odb ;
+
 $(FLOW_DIR)/synth/units.rpt: $(FLOW_DIR)/units/inputs.sha256
 	$(call place_and_route,flow/units.tcl) > $(FLOW_DIR)/units/units.log 2>&1
 
 $(FLOW_DIR)/detail/$(TOP).png: $(FLOW_DIR)/picture/inputs.sha256
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=detail $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture/picture.log 2>&1
 	magick $@ -resize 1200x -colors 16 -strip $(FLOW_DIR)/detail/$(TOP)-small.png
+
+$(FLOW_DIR)/route/$(TOP).png: $(FLOW_DIR)/route_picture/inputs.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=route $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/route_picture/picture.log 2>&1
+	magick $@ -resize 1200x -colors 16 -strip $(FLOW_DIR)/route/$(TOP)-small.png
+
+# the kit's cell layouts merged with the routed def
+$(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/gds/inputs.sha256
+	$(call timed,klayout -zz -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd gds_file=$@ -r flow/gds.py,$(FLOW_DIR)/gds/gds.log)
+
+# hand-off views, with the timing view of each corner from a session of its own
+$(VIEW_DIR)/func_without_drivers.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/views/inputs.sha256 $(VIEW_DIR)/func_without_drivers.sdc
+	@mkdir -p $(VIEW_DIR)/$*
+	$(call timed,VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(call place_and_route,flow/views.tcl),$(VIEW_DIR)/$*/views.log)
+
+$(VIEW_DIR)/$(TOP).sdc: $(FLOW_DIR)/final/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final/$(TOP).sdc $@
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -92,3 +137,39 @@ checks: detail
 
 selftest: detail
 	bash scripts/selftest.sh $(PLACED_DEF)
+
+# simulation checks: scan shift through every chain of a layout netlist, and known control outputs
+# after reset in the rtl and the synthesized netlist
+SIM_DIR ?= build/sim
+SCAN_CHAINS = 16
+SCAN_NETLIST ?= $(FLOW_DIR)/detail/$(TOP).v
+XCHECK_NETLIST ?= $(FLOW_DIR)/synth/$(TOP).v
+XCHECK_RTL ?= $(RTL_FILES)
+
+.PHONY: scan-shift xcheck xcheck-rtl xcheck-netlist sim-selftest
+
+scan-shift:
+	@test -s $(SCAN_NETLIST) || { echo "FAIL scan shift: $(SCAN_NETLIST) is missing or empty"; exit 1; }
+	@mkdir -p $(SIM_DIR)/scan
+	bash scripts/cell_models.sh $(SIM_DIR)/cells
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_DIR)/scan/expected.hex
+	printf '%s\n' "-f $(SIM_DIR)/cells/cells.f" $(MODEL_FILES) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SIM_DIR)/scan/files.f
+	$(call simulate,$(SIM_DIR)/scan/files.f,scan_shift_tb,+expected=$(SIM_DIR)/scan/expected.hex)
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@mkdir -p $(SIM_DIR)/xcheck
+	bash scripts/cell_models.sh $(SIM_DIR)/cells
+	printf '%s\n' "-f $(SIM_DIR)/cells/cells.f" $(MODEL_FILES) $(XCHECK_RTL) tb/xcheck_tb.sv > $(SIM_DIR)/xcheck/rtl.f
+	$(call simulate,$(SIM_DIR)/xcheck/rtl.f,xcheck_tb,+view=rtl)
+
+xcheck-netlist:
+	@test -s $(XCHECK_NETLIST) || { echo "FAIL xcheck: $(XCHECK_NETLIST) is missing or empty"; exit 1; }
+	@mkdir -p $(SIM_DIR)/xcheck
+	bash scripts/cell_models.sh $(SIM_DIR)/cells
+	printf '%s\n' "-f $(SIM_DIR)/cells/cells.f" $(MODEL_FILES) $(XCHECK_NETLIST) tb/xcheck_tb.sv > $(SIM_DIR)/xcheck/netlist.f
+	$(call simulate,$(SIM_DIR)/xcheck/netlist.f,xcheck_tb,+view=netlist)
+
+sim-selftest:
+	bash scripts/sim_selftest.sh $(SCAN_NETLIST) $(XCHECK_NETLIST)

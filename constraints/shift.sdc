@@ -51,3 +51,8 @@ set_input_delay {*}$control_outside -max 2500 $control_inputs
 set_input_delay {*}$control_outside -min 0 $control_inputs
 set_output_delay {*}$control_outside -max 2500 $control_outputs
 set_output_delay {*}$control_outside -min 0 $control_outputs
+
+# asynchronous resets
+# test_mode bypasses both reset synchronizers while the chains shift, so the release of rst_n and
+# s_axil_aresetn at their set and clear pins reaches no register and has no removal requirement
+set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}] -to [all_registers -async_pins]

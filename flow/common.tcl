@@ -4,10 +4,42 @@ set top $::env(TOP)
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $threads
 
+set corners {}
+
+# steps of the layout tool's own, from the file that the make include names
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc hook {name} {
+  if {[llength [info procs hook_$name]]} {
+    hook_$name
+  }
+}
+
+proc tool_options {name} {
+  if {[llength [info procs options_$name]]} {
+    return [options_$name]
+  }
+}
+
 proc read_libraries {} {
   global slow_libs macro_libs
   foreach lib [concat $slow_libs $macro_libs] {
     read_liberty $lib
+  }
+}
+
+# slow and fast corners, with the one view of the macros in both
+proc read_corner_libraries {} {
+  global slow_libs fast_libs macro_libs corners
+  set corners {slow fast}
+  define_corners {*}$corners
+  foreach lib [concat $slow_libs $macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $fast_libs $macro_libs] {
+    read_liberty -corner fast $lib
   }
 }
 
@@ -28,14 +60,31 @@ proc read_constraints {file} {
   }
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {both_corners 0}} {
   global top flow_dir dont_use signal_layers clock_layers func_sdc
-  read_libraries
+  if {$both_corners} {
+    read_corner_libraries
+  } else {
+    read_libraries
+  }
   read_db $flow_dir/$stage/$top.odb
-  read_constraints $func_sdc
   set_wire_values
   set_dont_use $dont_use
   set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # behind the tree the port budgets take a register near the mean arrival, which needs wires
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  read_constraints $func_sdc
+}
+
+# scan_en and test_mode are held by case analysis in the functional constraints, so the
+# scan_en tree and the shift paths through the reset bypass are repaired with them freed
+proc with_test_ports_free {script} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 proc save_stage {stage} {
@@ -88,14 +137,30 @@ proc check_supplies {floorplanning} {
   }
 }
 
-proc report_timing {report} {
-  estimate_parasitics -placement
+# parasitics are estimated from the placement unless another source is named, or none for
+# parasitics that are already read
+proc report_timing {report {parasitics -placement}} {
+  global corners
+  if {$parasitics ne "none"} {
+    estimate_parasitics $parasitics
+  }
   tee -variable worst {report_worst_slack -max -digits 1}
   tee -variable total {report_tns -max -digits 1}
   tee -variable summary {report_checks -path_delay max -group_path_count 10 -format end}
   tee -variable paths {report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout}}
+  set text "$worst$total\n$summary\n$paths"
+
+  # setup at the slow corner and hold at the fast one
+  if {[llength $corners]} {
+    tee -variable worst_hold {report_worst_slack -min -digits 1}
+    tee -variable total_hold {report_tns -min -digits 1}
+    tee -variable slow {report_checks -corner slow -path_delay max -group_path_count 10 -format end}
+    tee -variable fast {report_checks -corner fast -path_delay min -group_path_count 10 -format end}
+    tee -variable hold_paths {report_checks -corner fast -path_delay min -group_path_count 5 -fields {slew capacitance fanout}}
+    append text "\n$worst_hold$total_hold\nslow corner\n$slow\nfast corner\n$fast\n$hold_paths"
+  }
   file mkdir [file dirname $report]
   set file [open $report w]
-  puts $file "$worst$total\n$summary\n$paths"
+  puts $file $text
   close $file
 }

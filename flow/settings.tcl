@@ -21,6 +21,9 @@ foreach vt {RVT LVT SLVT} {
 }
 set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
 
+# fast corner for hold, in the same order
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+
 # cells banned by the kit update, and flops without a scan twin
 set dont_use {
   XOR2x1_ASAP7_75t_* XNOR2x1_ASAP7_75t_* FAx1_ASAP7_75t_*
@@ -63,3 +66,46 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 set place_seed 1
+
+# ports
+set port_buffer BUFx2_ASAP7_75t_R
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_balance_buffers 12
+set sram_wire_weight 0.5
+set sram_trials 4
+
+# timing repair after the tree
+set setup_margin 0
+set hold_margin 10
+set hold_dont_use {HB*xp67_ASAP7_75t_*}
+
+# routing
+set route_adjustment 0.25
+set route_setup_margin 15
+set route_slew_margin 20
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# decap cells with their capacitance in ff, taken as n times that of INVx1 (0.62 ff), which
+# has the same three fins a side as DECAPx1, and 20 pf in all where the grid drops most
+set decap_cells {
+  DECAPx10_ASAP7_75t_R 6.2 DECAPx6_ASAP7_75t_R 3.7 DECAPx4_ASAP7_75t_R 2.5
+  DECAPx2_ASAP7_75t_R 1.2 DECAPx1_ASAP7_75t_R 0.6
+}
+set decap_target 20000
+
+# fillers of every vt, because a gap takes the implant of the cells beside it
+set filler_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# gds, where the kit's macros have no layout and stay empty cells
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt {R L SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+set cells_without_layout {fakeram7_.*}

@@ -1,0 +1,179 @@
+source flow/common.tcl
+open_stage detail 1
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc is_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+proc rise_arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+# buffers that a clock port reaches through buffers alone, with their input pins and the nets
+# that feed them
+proc free_running_buffers {port_net} {
+  set found {}
+  set queue [list $port_net]
+  while {[llength $queue]} {
+    set next {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+          lappend found [list $inst $iterm $net]
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set queue $next
+  }
+  return $found
+}
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
+# clock trees
+set_wire_rc -clock -layer $clock_wire_layer
+
+# the srams are taken off their clock nets while the trees are built, because the tree builder
+# would put them on a macro tree of their own, clocked apart from their registers
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend srams [list $inst [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_root_buffer {*}[tool_options clock_tree]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# srams on the register tree
+# each sram gets a buffer at its clock pin, fed from the free-running net that brings it
+# closest to the mean arrival at the registers, with each micron of wire to that net counted
+# as sram_wire_weight ps. The best nets by estimate are tried and measured, because the new
+# load slows the net it joins.
+set sram_index 0
+foreach entry $srams {
+  lassign $entry inst net_name
+  foreach clock [all_clocks] {
+    if {[get_full_name [get_property $clock sources]] eq $net_name} break
+  }
+  set registers [all_registers -clock $clock -clock_pins]
+  set target [expr {[tcl::mathop::+ {*}[lmap pin $registers { rise_arrival $pin }]] / [llength $registers]}]
+  set buffers [free_running_buffers [$block findNet $net_name]]
+  set stage [expr {[tcl::mathop::+ {*}[lmap candidate $buffers {
+    set name [[lindex $candidate 0] getName]
+    expr {[rise_arrival [get_pins $name/Y]] - [rise_arrival [get_pins $name/A]]}
+  }]] / [llength $buffers]}]
+
+  set pin [$inst findITerm clk]
+  lassign [center $pin] pin_x pin_y
+  set ranked {}
+  foreach candidate $buffers {
+    set net [[[lindex $candidate 0] findITerm Y] getNet]
+    set distance ""
+    foreach iterm [$net getITerms] {
+      lassign [center $iterm] x y
+      set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$distance eq "" || $length < $distance} {
+        set distance $length
+      }
+    }
+    set arrival [expr {[rise_arrival [get_pins [[lindex $candidate 0] getName]/Y]] + $stage}]
+    lappend ranked [list [expr {abs($arrival - $target) + $sram_wire_weight * $distance}] $net $distance]
+  }
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "clkbuf_sram_$sram_index"]
+  set leaf_net [odb::dbNet_create $block "clknet_sram_$sram_index"]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  $pin connect $leaf_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set best ""
+  foreach choice [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_trials - 1}]] {
+    lassign $choice estimate net distance
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set arrival [rise_arrival [get_pins [$inst getName]/clk]]
+    set cost [expr {abs($arrival - $target) + $sram_wire_weight * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      lassign [list $net $cost $distance $arrival] best best_cost best_distance best_arrival
+    }
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect $best
+  puts [format "sram %s on %s, %.1f um away, arrival %.1f ps against %.1f ps at the registers" \
+    [$inst getName] [$best getName] $best_distance $best_arrival $target]
+  incr sram_index
+}
+
+# axil_clk balance
+# paths between the two clocks are timed as synchronous, so buffers go in at the root of
+# axil_clk until its mean arrival at the slow corner is within half a buffer of that of clk
+estimate_parasitics -placement
+set lag [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
+lassign [center [lindex [[$block findNet s_axil_aclk] getITerms] 0]] root_x root_y
+set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+set delays 0
+set step 0
+while {$delays < $clock_balance_buffers && $lag > $step / 2} {
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets s_axil_aclk] -location $root_location \
+    -buffer_name clkbuf_balance_axil -net_name clknet_balance_axil
+  estimate_parasitics -placement
+  set previous $lag
+  set lag [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}]
+  set step [expr {$previous - $lag}]
+  incr delays
+}
+puts [format "axil_clk: %d buffers at the root, %.1f ps behind clk at the slow corner" $delays $lag]
+detailed_placement
+
+# port budgets from the tree's mean arrival
+read_constraints $func_sdc
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_timing $flow_dir/cts/timing_tree.rpt none
+
+# timing repair
+with_test_ports_free {
+  repair_design
+}
+repair_timing -setup -setup_margin $setup_margin
+
+# the delay cells are left out of hold repair, because on the wires that it gives them they
+# break the slew limit
+set_dont_use $hold_dont_use
+with_test_ports_free {
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+with_test_ports_free {
+  repair_design
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies 0
+
+report_clock_skew
+report_clock_latency
+report_timing $flow_dir/cts/timing.rpt
+check_constraints $flow_dir/cts/check_setup.rpt
+save_stage cts

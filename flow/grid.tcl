@@ -11,15 +11,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 2.0
+# each rail has an m9 strap every 10.8 um, so that every 16 um bump pad of the chip lands on at
+# least one strap of its rail
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_strap_pitch / 2 - 1.6}] \
+  -pitch $bump_strap_pitch -offset 2.0
 
-# the fifo row draws the most current, so the mesh takes a second set of straps over it,
-# halfway between the first
+# the fifo row draws the most current, so m8 takes a second set of straps over it, halfway
+# between the first
 set mesh_offset [expr {2.0 + $mesh_pitch / 2}]
-set mesh_over_fifo [expr {int(($fifo_right - $core_left - $mesh_offset) / $mesh_pitch) + 1}]
 set mesh_across_fifo [expr {int(($fifo_height - $mesh_offset) / $mesh_pitch) + 1}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset $mesh_offset \
-  -number_of_straps $mesh_over_fifo
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset $mesh_offset \
   -number_of_straps $mesh_across_fifo
 

@@ -52,6 +52,7 @@ set pin_spacing_tracks 2
 # power grid
 set rail_width 0.018
 set mesh_pitch 21.6
+set bump_strap_pitch 10.8
 
 # scan
 set scan_chains 16

@@ -118,10 +118,10 @@ clean-flow:
 SIGNOFF_CONFIG = signoff/decap_slice.toml
 PLACED_DEF = $(FLOW_DIR)/detail/$(TOP).def
 
-ci: function placed equivalence early checks selftest
+ci: function placed equivalence early checks selftest xcheck scan-shift sim-selftest
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 equivalence: detail
 	$(call prove_equal,$(FLOW_DIR)/detail/$(TOP).v,$(FLOW_DIR)/synth/stages)
@@ -173,3 +173,27 @@ xcheck-netlist:
 
 sim-selftest:
 	bash scripts/sim_selftest.sh $(SCAN_NETLIST) $(XCHECK_NETLIST)
+
+# sign-off: every level rebuilt to GDS, the sign-off command and the project's own checks on the
+# final layout
+FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
+FINAL_NETLIST = $(FLOW_DIR)/final/$(TOP).v
+
+.PHONY: signoff own-checks
+
+signoff: routed views
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full
+	$(MAKE) own-checks
+
+own-checks: routed
+	python3 scripts/floorplan_check.py $(FINAL_DEF)
+	python3 scripts/vt_share.py $(FINAL_DEF)
+	python3 scripts/banned_cells.py $(FINAL_DEF)
+	python3 scripts/cell_count.py $(FINAL_DEF)
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) xcheck
+
+# feed points of the assumed bump map for the IR-drop check, from the grid of the placed layout
+bump-sources: detail
+	python3 scripts/bump_sources.py $(PLACED_DEF) signoff/bumps.toml
+.PHONY: bump-sources

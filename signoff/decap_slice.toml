@@ -1,4 +1,4 @@
-include = "signoff/decap_slice.limits.toml"
+include = ["signoff/decap_slice.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -25,3 +25,29 @@ model = ["models/fakeram7_128x64.sv"]
 
 [power]
 workload = "test=workload"
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains, their ports and lockup latches are added after placement; functional mode holds scan_en and test_mode at 0"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from axil_clk flops to clk flops"
+
+# each reset is released through a two-flop synchronizer of its own clock; rst_n has a second
+# synchronizer on s_axil_aclk for the AXI4-Lite ready outputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, asserted at once and released through their synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both synchronizers in scan shift, so the reset pins drive the synchronized resets directly"

@@ -2,6 +2,10 @@ include = ["signoff/decap_slice.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 
+# s_axil_aclk is divided from clk on the chip with aligned rising edges, and the constraints time
+# the two as one synchronous pair
+related_clocks = [["axil_clk", "clk"]]
+
 [files]
 synth = "build/flow/synth/decap_slice.v"
 def = "build/flow/final/decap_slice.def"
@@ -51,3 +55,13 @@ scheme = "other"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses both synchronizers in scan shift, so the reset pins drive the synchronized resets directly"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite access has an OKAY response, as the register map specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored, as the register map specifies"

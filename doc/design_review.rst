@@ -54,7 +54,8 @@ each case.
      - serious
      - Handshake outputs gated by the synchronizer output. Reset opens the
        gates of state that it clears (see row 17).
-     - reset_core, reset_axil, four-state reset simulation not run yet
+     - reset_core, reset_axil, the four-state check of the control outputs
+       after reset (``make xcheck``)
    * - 6
      - Eight stages give 31 to 34 cycles, and 30 to 33 with a last-beat
        bypass, against the limit of 30.
@@ -77,7 +78,7 @@ each case.
      - serious
      - Each bump fed at the strap points under its pad, denser M8 and M9 mesh
        over the FIFO row.
-     - sign-off IR-drop check, not run yet
+     - sign-off IR-drop check, run 004: 2.96% on VDD and 2.29% on VSS
    * - 9
      - Counted bottom-up, six stages give about 67,000 cells against the
        52,000 of the requirements.
@@ -150,4 +151,5 @@ each case.
      - serious
      - At most 20 ps at the pins, stated in the integration notes and added to
        the uncertainty of paths between the two clocks.
-     - sign-off timing of paths between the clocks, not run yet
+     - sign-off timing of paths between the clocks, run 004 (slack passes
+       in both modes at every corner)

@@ -2,7 +2,7 @@ Axinite-DECAP integration notes
 ===============================
 
 ``decap_slice`` is one of the eight decapsulation slices of the probe chip.
-Its outline is a strip of about 395 x 99 um (4:1), fixed at RTL freeze. The
+Its outline is a strip of 380.16 x 95.04 um (4:1), fixed at RTL freeze. The
 header windows come from the port aggregator at the west edge, and the flow
 records leave at the east edge for the flow table one slice away. The
 AXI4-Lite port, both clocks and both resets enter at the north end of the west
@@ -94,8 +94,25 @@ Power
 
 Each rail is fed only at the chip's bump sites. The block assumes a bump every
 50 um for each rail, with a 16 um pad, and in sign-off each bump is modelled
-as the points on the block's M9 straps under its pad. The positions stand as
-feed points in the block's sign-off configuration. A bump map with other
+as points every 2 um along the block's M9 straps under its pad. The assumed
+sites, in the block's coordinates with the die's lower left corner at the
+origin, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres x (um)
+     - Pad centres y (um)
+   * - VDD
+     - 12.5 + 50 *i*, below the die's width
+     - 22.5 and 72.5
+   * - VSS
+     - 37.5 + 50 *i*, below the die's width
+     - 22.5 and 72.5
+
+The feed points stand in the block's sign-off configuration, generated from
+the power grid of the placed layout. A bump map with other
 positions or a wider pitch voids the block's IR-drop result, which must then
 be run again.
 

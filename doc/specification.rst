@@ -297,7 +297,7 @@ scan flops at 0.36 um2, the rest at about 0.085 um2, and repair buffers). The
 macros take 8,391 um2 (4 x 1,556 and 6 x 361). At 48% utilization the core is
 about 39,100 um2, and at 4:1 the outline is about 395 x 99 um. The long edges
 face north and south and abut the sibling slices. They carry no pins. The
-outline is recomputed from the first synthesis and frozen at RTL freeze.
+outline was recomputed from the first synthesis and is frozen at RTL freeze.
 
 At five stages the first synthesis gave 7,433.5 um2 of standard cells and
 8,030.2 um2 of macros, so 48% gives a core of 32,137 um2. The core height is a
@@ -384,9 +384,11 @@ corner of 0.7 V. The FIFO row sets the grid:
   before any logic current is added.
 * A descriptor macro adds 2 mW, a third of that, to the tile that holds it.
 
-The M8 and M9 mesh is denser over the FIFO row for this reason. The drop is
-measured at the first routed layout, and the grid is changed before RTL freeze
-if it misses.
+M8 is denser over the FIFO row for this reason, and M9 has a strap of each
+rail every 10.8 um, so that every 16 um pad lands on at least one strap of its
+rail. In the first routed layout (run 004 of the run records) the drop was
+2.96% on VDD and 2.29% on VSS, both worst at the descriptor SRAM of stage 2,
+with each pad fed every 2 um along the straps under it.
 
 Clock structure
 ---------------
@@ -430,3 +432,12 @@ The ECO applies the ban and the added capacitance by script from the installed
 kit, shows that no banned cell remains, and spends its allowance on the timing
 that the wire change costs. The hash region is placed at lower density, and
 long routes on M2 to M5 keep setup margin for the change.
+
+RTL freeze
+----------
+
+The RTL is frozen from run 004 on, with ``STAGES`` = 5 and the outline that 48%
+starting utilization gives at 4:1: a die of 380.16 x 95.04 um (36,130 um2) and a
+core of 354.24 x 90.72 um (32,137 um2). A later change of the RTL needs a reason
+from a report, a review or a failing test, and keeps this outline.
+

@@ -3,8 +3,9 @@ Runs
 
 Every run that decided something, failed ones included. Slack is at the slow corner (SS,
 0.63 V, 100 C) with the 5% derates, the 10% SRAM derate and the setup uncertainty of the func
-mode, with ideal clocks and parasitics estimated from placement. Hold is not analysed before
-the clock tree, and no run has been routed yet, so overflow and DRC have no figure.
+mode. Up to run 003 the clocks are ideal and parasitics are estimated from placement, hold is
+not analysed, and nothing is routed. From run 004 on, the figures are the sign-off run's, with
+extracted parasitics and hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -53,3 +54,14 @@ the clock tree, and no run has been routed yet, so overflow and DRC have no figu
      - not run
      - 380.16 x 95.04
      - 64,712
+   * - `004 <004-first-full-pass.rst>`_
+     - e992610
+     - 5
+     - GDS, whole sign-off run
+     - +32.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 380.16 x 95.04
+     - 70,131

@@ -126,7 +126,7 @@ Scan and test
 -------------
 
 The block has 16 scan chains, from ``scan_in[i]`` on the west edge to
-``scan_out[i]`` on the east edge, of about 940 flops each at six stages. They
+``scan_out[i]`` on the east edge, of 844 to 847 flops each at five stages. They
 shift at 100 MHz with ``scan_en`` high, which selects the scan path and opens
 all clock gates. A chain that crosses from ``axil_clk`` to ``clk`` passes a
 lockup latch. The scan flops have only an inverted output. The data inverts

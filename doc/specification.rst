@@ -308,42 +308,42 @@ up the rounding: 380.16 x 95.04 um, or 36,130 um2 (run 003 of the run records).
 Bands
 ~~~~~
 
-Data flows from west to east. The widths below are for six stages.
+Data flows from west to east. The bands below are as built at five stages
+(run 004), with x in die coordinates.
 
-West, x 0 to 175 um
-    The FIFO row along the south edge. Above it the input register near the
-    stream pins, the holding registers, FIFO control and side FIFO, the entry
-    stage, and stage 1 with its descriptor macro at the north edge. The
-    AXI4-Lite slave lies in the north-west corner next to its pins.
+West, x 0 to 188 um
+    The FIFO row along the south edge, from x = 27.0 um to 188.1 um. Above it
+    the input register near the stream pins, the holding registers, FIFO
+    control and side FIFO, the entry stage, and stage 1, whose descriptor
+    macro stands at the north edge at x = 170.4 um, over the east end of the
+    FIFO row. The AXI4-Lite slave lies in the north-west corner next to its
+    pins.
 
-Middle, x 175 to 335 um
-    Stages 2 to 6 in chain order, one column of about 32 um each. The class
+Middle, x 188 to 307 um
+    Stages 2 to 5 in chain order, one column of about 30 um each. The class
     table lies at the middle of the chain, and the window bus runs east along
     the centre line.
 
-East, x 335 to 395 um
-    Extractor, hash and record output, with the record pins on the east edge.
+East, x 307 to 380 um
+    Extractor, hash and record output (60 um of core), with the record pins on
+    the east edge.
 
 The west band is set by the FIFO row. The four FIFO macros stand in one row as
 two mirrored pairs (MY beside R0), with their pins facing each other across
-one channel of 14 um per pair, and the row stands back 14 um from the west
-edge so that the stream pins can use the whole edge. The row is
-14 + 4 x 33.25 + 2 x 14 = 175 um long. Two FIFO macros can't be stacked, because 2 x 46.8 um
-is taller than the core. The east band takes 60 um, and the middle band has
-the remaining 160 um for five stage columns. By the estimates a stage column
-is then about 43% full with its macro, and the east band about 27%, which
-gives the hash its lower density.
+one channel of 14 um per pair, and the row stands back 14 um from the core's
+west edge so that the stream pins can use the whole edge. The row is
+14 + 4 x 33.25 + 2 x 14 = 175 um long. Two FIFO macros can't be stacked,
+because 2 x 46.8 um is taller than the core.
 
 Each descriptor macro stands at the north edge of its stage column with its
-pins toward the stage's descriptor register. In a 32 um column a 16.72 um
-macro leaves 15.3 um to the next one. Neighbouring descriptor macros either
-stand at least 14 um apart or abut back to back (MY beside R0). Rows beside a
-macro are never shorter than 14 um, because such rows get no taps and each
-cell must lie within 30 um of a tap. Between the FIFO row and stage 1's
-descriptor macro, 99 - 46.8 - 21.6 = 30.6 um are left. The channels between
-macros get soft blockages, and the hold buffers of the macro pins are placed
-near their pin edges. Each band is resized from its unit's area in the first
-placement before the outline is frozen.
+pins toward the stage's descriptor register. A column of about 30 um leaves
+no 14 um channel beside a 16.72 um macro, so stages 2 and 3, and stages 4 and
+5, stand back to back (MY beside R0), and each pair has its pins facing out.
+Rows beside a macro are never shorter than 14 um, because such rows get no
+taps and each cell must lie within 30 um of a tap: the tap step drops shorter
+row pieces, so the pin channels between macros hold no rows, and they carry
+placement blockages. Between the FIFO row and stage 1's descriptor macro,
+90.72 - 46.8 - 21.6 = 22.3 um of core are left.
 
 Pins
 ~~~~
@@ -352,13 +352,13 @@ The clock, reset and AXI4-Lite pins stand at the north end of the west edge,
 followed by the test inputs, and the stream pins take the middle and south of
 that edge. The record pins take the middle of the east edge, beside
 ``scan_out``. Pins are placed on every second track of a horizontal layer,
-which gives 99 um / 96 nm on M4 and 99 um / 128 nm on M6.
+which gives 95.04 um / 96 nm = 990 places on M4 and 95.04 um / 128 nm = 742 on M6.
 
 ======  =====  =========  =========  ======  ==============================================
 Edge    Pins   M4 places  M6 places  M4 use  Contents
 ======  =====  =========  =========  ======  ==============================================
-West    708    1,031      773        69%     580 stream, 106 AXI4-Lite, 4 clock and reset, 18 test
-East    530    1,031      773        51%     514 record, 16 ``scan_out``
+West    708    990        742        72%     580 stream, 106 AXI4-Lite, 4 clock and reset, 18 test
+East    530    990        742        54%     514 record, 16 ``scan_out``
 ======  =====  =========  =========  ======  ==============================================
 
 Signals are routed on M1 to M7. M8 and M9 carry only power.
@@ -408,7 +408,7 @@ gate is described in section Resets.
 Scan
 ----
 
-The design has 16 scan chains of about 940 flops at six stages, stitched by
+The design has 16 scan chains of 844 to 847 flops at five stages, stitched by
 placement from ``scan_in`` on the west edge to ``scan_out`` on the east edge.
 A chain that crosses from ``axil_clk`` to ``clk`` has a lockup latch at the
 crossing. The reset synchronizers are the only flops left off the chains,

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run that decided something, failed ones included. Slack is at the slow corner (SS,
+Every run that decided something, failed ones included. runs/signoff.csv holds the main
+figures of the last whole sign-off run, as ``signoff run --record`` wrote them. Slack is at the slow corner (SS,
 0.63 V, 100 C) with the 5% derates, the 10% SRAM derate and the setup uncertainty of the func
 mode. Up to run 003 the clocks are ideal and parasitics are estimated from placement, hold is
 not analysed, and nothing is routed. From run 004 on, the figures are the sign-off run's, with
@@ -58,6 +59,17 @@ extracted parasitics and hold at the fast corner.
      - e992610
      - 5
      - GDS, whole sign-off run
+     - +32.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 380.16 x 95.04
+     - 70,131
+   * - `005 <005-signoff-pass.rst>`_
+     - 81f3c46
+     - 5
+     - whole sign-off run, SIGNOFF PASS
      - +32.6
      - 0
      - +3.2

@@ -48,6 +48,6 @@ the routed netlist (16 of 16 chains) and the four-state check (no unknown contro
 reset, on the RTL and the synthesized netlist). All passed.
 
 Little margin is left on the VDD drop (0.04 points) and on hold in shift at FF (3.2 ps). The
-kit-update ECO has not been run. ``make signoff`` was not run as one command from a clean
-checkout: the layout was built by ``make routed views`` from synthesis on, and the sign-off
-run and the own checks were run on it separately.
+kit-update ECO has not been run. In this run the layout was built by ``make routed views``
+from synthesis on, and the sign-off run and the own checks were run on it separately; run 006
+then ran ``make signoff`` as one command from a clean checkout.

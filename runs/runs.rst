@@ -77,3 +77,14 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 380.16 x 95.04
      - 70,131
+   * - `006 <006-make-signoff.rst>`_
+     - e9e4eb3
+     - 5
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +32.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 380.16 x 95.04
+     - 70,131

@@ -95,3 +95,8 @@ max = 3.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 30
+
+# outline fixed at RTL freeze: die 380.16 x 95.04 um, 4:1, from 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36131.0

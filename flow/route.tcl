@@ -30,6 +30,22 @@ insert_decap -target_cap $decap_target -cells $decap_cells
 global_connect
 
 detailed_route -output_drc $flow_dir/route/drc.rpt -verbose 1
+
+# hold once more on the extracted wires, where a few ends that met it on the global routes fall
+# short (an sram input by 9 ps); 5 ps covers what sign-off reads below this timer
+set routed_hold_margin 5
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $flow_dir/route/detailed.spef
+foreach corner $corners {
+  read_spef -corner $corner $flow_dir/route/detailed.spef
+}
+global_route -start_incremental
+with_test_ports_free {
+  repair_timing -hold -hold_margin $routed_hold_margin
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $flow_dir/route/drc.rpt -verbose 1
 set file [open $flow_dir/route/drc.rpt]
 puts "router violations: [regexp -all -line {^violation type} [read $file]]"
 close $file

@@ -53,6 +53,10 @@ set pin_spacing_tracks 2
 set rail_width 0.018
 set mesh_pitch 21.6
 set bump_strap_pitch 10.8
+# m7 straps under the m9 straps of their rail: the grid places a strap's centre line at its
+# offset, so m7 takes m9's
+set m7_offset 2.0
+set macro_m5_pitch 1.35
 
 # scan
 set scan_chains 16

@@ -22,7 +22,7 @@ FINAL_INPUTS = $(FLOW_DIR)/route/$(TOP).odb flow/final.tcl $(FLOW_SETTINGS)
 GDS_INPUTS = $(FLOW_DIR)/final/$(TOP).def flow/gds.py flow/settings.tcl
 ROUTE_PICTURE_INPUTS = $(FLOW_DIR)/route/$(TOP).def flow/picture.tcl flow/settings.tcl
 VIEW_DIR = build/views
-VIEWS_INPUTS = $(FLOW_DIR)/final/$(TOP).odb flow/views.tcl $(FLOW_SETTINGS)
+VIEWS_INPUTS = $(FLOW_DIR)/final/$(TOP).odb flow/views.tcl constraints/shift.sdc $(FLOW_SETTINGS)
 
 .PHONY: placed synth units floorplan place scan detail picture clean-flow FORCE \
   ci function equivalence early checks selftest \
@@ -43,7 +43,8 @@ route: $(FLOW_DIR)/route/$(TOP).odb
 final: $(FLOW_DIR)/final/$(TOP).odb
 gds: $(FLOW_DIR)/final/$(TOP).gds
 route-picture: $(FLOW_DIR)/route/$(TOP).png
-views: $(VIEW_DIR)/$(TOP)_slow.lib $(VIEW_DIR)/$(TOP)_fast.lib $(VIEW_DIR)/$(TOP).sdc
+VIEW_FILES = $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP).gds
+views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 
 # a stage is redone when the content of its inputs changes, because its stamp of their hashes
 # is rewritten only when they differ
@@ -97,18 +98,27 @@ $(FLOW_DIR)/route/$(TOP).png: $(FLOW_DIR)/route_picture/inputs.sha256
 $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/gds/inputs.sha256
 	$(call timed,klayout -zz -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd gds_file=$@ -r flow/gds.py,$(FLOW_DIR)/gds/gds.log)
 
-# hand-off views, with the timing view of each corner from a session of its own
-$(VIEW_DIR)/func_without_drivers.sdc: constraints/func.sdc
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+# hand-off views of a routed database, with the timing view of each corner from a session of
+# its own: $(call views,DATABASE,FOLDER,EXTRACTION RULES,STAMP)
+define views
+$(2)/func_without_drivers.sdc: constraints/func.sdc
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/views/inputs.sha256 $(VIEW_DIR)/func_without_drivers.sdc
-	@mkdir -p $(VIEW_DIR)/$*
-	$(call timed,VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(call place_and_route,flow/views.tcl),$(VIEW_DIR)/$*/views.log)
+$(2)/$(TOP)_slow.lib $(2)/$(TOP)_fast.lib: $(2)/$(TOP)_%.lib: $(4) $(2)/func_without_drivers.sdc
+	@mkdir -p $(2)/$$*
+	$$(call timed,VIEW_SOURCE=$(1) VIEW_RULES=$(3) VIEW_CORNER=$$* VIEW_DIR=$(2) $$(call place_and_route,flow/views.tcl),$(2)/$$*/views.log)
 
-$(VIEW_DIR)/$(TOP).sdc: $(FLOW_DIR)/final/$(TOP).odb
-	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final/$(TOP).sdc $@
+$(2)/$(TOP)_func.sdc $(2)/$(TOP)_shift.sdc: $(2)/$(TOP)_%.sdc: $(4) constraints/%.sdc
+	@mkdir -p $(2)/$$*
+	$$(call timed,VIEW_SOURCE=$(1) VIEW_RULES=$(3) VIEW_MODE=$$* VIEW_DIR=$(2) $$(call place_and_route,flow/views.tcl),$(2)/$$*/views.log)
+
+$(2)/$(TOP).gds: $(basename $(1)).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call views,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),,$(FLOW_DIR)/views/inputs.sha256))
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -174,16 +184,64 @@ xcheck-netlist:
 sim-selftest:
 	bash scripts/sim_selftest.sh $(SCAN_NETLIST) $(XCHECK_NETLIST)
 
-# sign-off: every level rebuilt to GDS, the sign-off command and the project's own checks on the
-# final layout
+# kit-update eco on a copy of the signed-off database, with the banned cells and the raised wire
+# capacitance read from the installed kit at run time
+ECO_DIR ?= build/eco
+ECO_CONFIG = signoff/decap_slice_eco.toml
+export ECO_HOOKS := tools/eco_hooks.tcl
+ECO_INPUTS = $(FLOW_DIR)/final/$(TOP).odb flow/eco.tcl scripts/kit_update.py $(ECO_HOOKS) $(FLOW_SETTINGS)
+
+.PHONY: eco eco-views
+
+eco: $(ECO_DIR)/final/$(TOP).gds $(ECO_DIR)/final/$(TOP).png
+eco-views: $(addprefix $(ECO_DIR)/views/,$(VIEW_FILES))
+
+$(ECO_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/final/$(TOP).odb: $(ECO_DIR)/inputs.sha256
+	python3 scripts/kit_update.py $(FLOW_HOME)/platforms/asap7 $(ECO_DIR)/kit
+	@mkdir -p $(@D)
+	$(call timed,ECO_DIR=$(ECO_DIR) $(call place_and_route,flow/eco.tcl),$(ECO_DIR)/final/eco.log)
+
+$(ECO_DIR)/final/$(TOP).def $(ECO_DIR)/final/$(TOP).v: $(ECO_DIR)/final/$(TOP).odb ;
+
+$(ECO_DIR)/final/$(TOP).gds: $(ECO_DIR)/final/$(TOP).def flow/gds.py flow/settings.tcl
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -r flow/gds.py > $(ECO_DIR)/final/gds.log 2>&1 || \
+	  { tail -n 20 $(ECO_DIR)/final/gds.log; exit 1; }
+
+$(ECO_DIR)/final/$(TOP).png: $(ECO_DIR)/final/$(TOP).def flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(ECO_DIR) PICTURE_STAGE=final $(OPENROAD) -no_init -exit flow/picture.tcl \
+	  > $(ECO_DIR)/final/picture.log 2>&1
+	magick $@ -resize 1200x -colors 16 -strip $(ECO_DIR)/final/$(TOP)-small.png
+
+ECO_VIEWS_INPUTS = $(ECO_DIR)/final/$(TOP).odb flow/views.tcl constraints/shift.sdc $(FLOW_SETTINGS)
+$(ECO_DIR)/views/inputs.sha256: $(ECO_VIEWS_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_VIEWS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call views,$(ECO_DIR)/final/$(TOP).odb,$(ECO_DIR)/views,$(ECO_DIR)/kit/rcx_patterns.rules,$(ECO_DIR)/views/inputs.sha256))
+
+# sign-off: both databases rebuilt to GDS, the sign-off command on each, side by side, and the
+# project's own checks on both layouts
 FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
 FINAL_NETLIST = $(FLOW_DIR)/final/$(TOP).v
 
-.PHONY: signoff own-checks
+.PHONY: signoff signoff-frozen signoff-eco own-checks own-checks-eco eco-changes
 
-signoff: routed views
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full
+signoff: routed views eco eco-views
+	$(MAKE) -j 2 signoff-frozen signoff-eco
 	$(MAKE) own-checks
+	$(MAKE) own-checks-eco
+
+signoff-frozen:
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/full
+
+signoff-eco:
+	signoff run $(ECO_CONFIG) -j 6 --out build/signoff/eco
 
 own-checks: routed
 	python3 scripts/floorplan_check.py $(FINAL_DEF)
@@ -192,6 +250,16 @@ own-checks: routed
 	python3 scripts/cell_count.py $(FINAL_DEF)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck
+
+own-checks-eco: eco eco-changes
+	python3 scripts/floorplan_check.py $(ECO_DIR)/final/$(TOP).def
+	python3 scripts/vt_share.py $(ECO_DIR)/final/$(TOP).def
+	python3 scripts/banned_cells.py $(ECO_DIR)/final/$(TOP).def
+	python3 scripts/cell_count.py $(ECO_DIR)/final/$(TOP).def
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/final/$(TOP).v SIM_DIR=build/sim_eco
+
+eco-changes: eco
+	python3 scripts/eco_changes.py $(FINAL_DEF) $(ECO_DIR)/final/$(TOP).def --limit 12
 
 # feed points of the assumed bump map for the IR-drop check, from the grid of the placed layout
 bump-sources: detail

@@ -9,11 +9,24 @@ AXI4-Lite port, both clocks and both resets enter at the north end of the west
 edge. Ports and registers are defined in Axinite-DECAP interface, and the
 internal structure in Axinite-DECAP specification.
 
-Abutment
---------
+Abutment and pins
+-----------------
 
 The long edges face north and south and abut the sibling slices. They carry no
-pins, and all signals enter or leave on the west or east edge. Signals inside
+pins, and all signals enter or leave on the west or east edge. Pins lie on M4
+and M6 at the die's edge. The exact place of every pin is the one in the LEF
+view, and the chip must keep it.
+
+==========  ====================================================================
+Edge        Pins, from north to south
+==========  ====================================================================
+West        ``s_axil_*`` with ``clk``, ``s_axil_aclk``, ``s_axil_aresetn`` and
+            ``rst_n`` (83.0 to 94.3 um), then ``s_axis_*`` (23.4 to 75.8 um),
+            then ``scan_en``, ``test_mode`` and ``scan_in[15:0]`` (0.7 to
+            10.0 um)
+East        ``m_axis_*`` with ``scan_out[15:0]`` among them (27.2 to 75.3 um)
+==========  ====================================================================
+ Signals inside
 the block are routed on M1 to M7, and M8 and M9 hold the block's power mesh.
 No chip wiring may be routed over the block.
 
@@ -63,8 +76,22 @@ Resets
 ``rst_n`` and ``s_axil_aresetn`` are asynchronous and active low. Either may
 be asserted at any time and is released through a synchronizer in the block.
 The ports of a domain accept transfers again from the third rising edge of its
-clock after its reset rises. The effect of each reset is given in
-Axinite-DECAP interface, section Resets.
+clock after its reset rises. Each reset acts alone as follows, and Axinite-DECAP
+interface, section Resets, gives the full effect.
+
+==================  ===========================================================
+Reset low           Effect
+==================  ===========================================================
+``rst_n``           The stream ports stop at once, windows in flight and the
+                    output record are dropped, and no new AXI4-Lite access is
+                    accepted. Accesses already accepted are answered.
+``s_axil_aresetn``  Every AXI4-Lite ready and valid output falls, and accepted
+                    accesses are dropped without a response. The stream ports
+                    go on.
+==================  ===========================================================
+
+Descriptors, the class table and the staging registers keep their values
+through either reset.
 
 The port aggregator and the flow table must be reset with ``rst_n``. A window
 cut by a core reset cannot be told from a one-beat window, so the aggregator
@@ -137,3 +164,45 @@ SRAMs and the two reset synchronizers are not on the chains.
 pins act at once and the tester can drive them as ordinary inputs. In
 functional operation ``scan_en`` and ``test_mode`` must be held at 0, which
 the constraints of ``func`` assume.
+
+Hand-off views
+--------------
+
+Two databases are handed over: the signed-off layout, and the layout of the
+kit-update ECO, which is the same layout closed again with the banned cells
+out and 8% more capacitance on M2 to M5. ``make views`` and ``make eco-views``
+build the views of each from its routed database. ``make signoff`` builds both
+sets from a clean checkout, together with the sign-off runs.
+
+==================  =============================  ===================================
+View                Signed-off layout              ECO layout
+==================  =============================  ===================================
+GDS                 ``build/views/decap_slice      ``build/eco/views/decap_slice.gds``
+                    .gds``
+LEF (abstract)      ``build/views/decap_slice      ``build/eco/views/decap_slice.lef``
+                    .lef``
+Liberty, SS and FF  ``build/views/decap_slice      ``build/eco/views/decap_slice
+                    _slow.lib``, ``_fast.lib``     _slow.lib``, ``_fast.lib``
+Netlist             ``build/views/decap_slice.v``  ``build/eco/views/decap_slice.v``
+SPEF, SS and FF     ``build/views/decap_slice      ``build/eco/views/decap_slice
+                    _slow.spef``, ``_fast.spef``   _slow.spef``, ``_fast.spef``
+SDC, per mode       ``build/views/decap_slice      ``build/eco/views/decap_slice
+                    _func.sdc``, ``_shift.sdc``    _func.sdc``, ``_shift.sdc``
+==================  =============================  ===================================
+
+The GDS is the routed DEF merged with the kit's cell layouts. The SRAMs have no
+layout in the kit and stay empty cells, which the chip's GDS must fill. The LEF,
+the Liberty files and the netlist are written from the routed database. Each
+Liberty file is written in a session with only its own corner loaded, from the
+``func`` constraints without the driving cells, which would otherwise be counted
+into every arc. The SPEF is extracted from the routed wires with the kit's
+extraction rules, and for the ECO layout with the same rules raised by 8% on M2
+to M5. The kit has one set of rules, so both corners' SPEF files hold the same
+values. The SDC files are the constraints of each mode as the timer reads them
+on the routed layout, with the clocks propagated.
+
+The SRAMs have only a typical model, so their timing in the Liberty views and
+their power in the drop figure are estimates. The views are timing models of
+the whole block, and paths inside it do not appear in them. The chip's timing
+of the block's ports rests on the port budgets above.
+

@@ -103,6 +103,10 @@ def_edit() {
       $0 = substr($0, 1, RSTART - 1) substr($0, RSTART + RLENGTH)
       done = 1
     }
+    mode == "moved" && section == "COMPONENTS" && /PLACED \(/ && ++placed % 5 == 0 {
+      match($0, /\( -?[0-9]+ /)
+      $0 = substr($0, 1, RSTART - 1) "( " (substr($0, RSTART + 2, RLENGTH - 3) + 54) " " substr($0, RSTART + RLENGTH)
+    }
     mode == "outline" && /^DIEAREA/ {
       $0 = "DIEAREA ( " die_x1 " " die_y1 " ) ( " die_x2 " " int(die_y2 * 1.1) " ) ;"
     }
@@ -151,6 +155,16 @@ expect_failure chain_cut scan_chains floorplan_check "$work/chain_cut.def" --set
 
 settings_edit top_layer signal_layers M2-M9
 expect_failure top_layer routing_layers floorplan_check "$good_def" --settings "$work/top_layer.tcl"
+
+# the eco's changed-instance report: none between a layout and itself, and a fifth of the
+# instances moved by one site is over the limit
+if run_check eco_changes "$good_def" "$good_def" --limit 12; then
+  record pass "eco_changes passes on $good_def against itself"
+else
+  record fail "eco_changes fails on $good_def against itself: $(tail -n 1 "$work/last.log")"
+fi
+def_edit moved
+expect_failure moved eco_changes eco_changes "$good_def" "$work/moved.def" --limit 12
 
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,47 @@
+include = ["signoff/decap_slice.limits.toml", "signoff/bumps.toml", "signoff/decap_slice.common.toml"]
+
+# the kit-update eco on a copy of the signed-off layout; make eco writes the update's banned
+# cells and raised extraction rules into the build folder from the installed kit
+[files]
+synth = "build/flow/synth/decap_slice.v"
+def = "build/eco/final/decap_slice.def"
+gds = "build/eco/final/decap_slice.gds"
+
+# the kit's libraries, with the wires of m2 to m5 extracted at 8% more capacitance
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/eco/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/eco/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/eco/kit/rcx_patterns.rules"
+
+[frozen]
+start = "build/flow/final/decap_slice.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the kit update changes no function: only sizes, threshold voltages and buffers may change, on the signed-off placement, clock tree and outline"
+
+# changed instances under 12% of the 80,014 that the signed-off layout holds besides fill, each
+# kind alone; the sum, with and without fill, is held by the eco's changed-instance report
+[[goal]]
+figure = "cells_added"
+max = 9601
+
+[[goal]]
+figure = "cells_removed"
+max = 9601
+
+[[goal]]
+figure = "cells_resized"
+max = 9601
+
+[[goal]]
+figure = "cells_moved"
+max = 9601

@@ -12,8 +12,8 @@ if [ ! -s "$netlist" ]; then
 fi
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder
-mkdir -p build/checks/equiv
-work=$(cd build/checks/equiv && pwd -P)
+mkdir -p "${EQUIV_DIR:=build/checks/equiv}"
+work=$(cd "$EQUIV_DIR" && pwd -P)
 rm -rf "$work/in" "$work/out"
 mkdir -p "$work/in" "$work/out"
 
@@ -52,6 +52,7 @@ gatesyn ref --top "$top" "${library_args[@]}" \
 
 # netlist copy without scan outputs, taps, fill or decap, which have no function
 python3 - "$netlist" "$work/in/netlist.v" "$top" <<'EOF' || { echo "FAIL equivalence: cannot copy $netlist"; exit 2; }
+import collections
 import re
 import sys
 
@@ -69,17 +70,58 @@ text, count = re.subn(r"\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;", r"wire \1scan
 if count != 1:
     sys.exit(f"{source}: cannot find the declaration of scan_out")
 text, removed = re.subn(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^;]*\)\s*;\s*$", "", text, flags=re.M)
+
+# lockup latches have no partner in the rtl, so each one that feeds scan inputs alone becomes a
+# buffer, which scan_en at 0 leaves unread
+instance = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)\s*\(\s*(\.[^;]*)\)\s*;", re.M)
+cells = {}
+loads = collections.defaultdict(list)
+for match in instance.finditer(text):
+    cell, name, body = match.groups()
+    pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+    cells[name] = (cell, pins, match)
+    for pin, net in pins.items():
+        loads[net].append((name, pin))
+
+def scan_input_only(net, driver):
+    if re.sub(r"\[\d+\]$", "", net) in ports:
+        return False
+    for name, pin in loads[net]:
+        if name == driver:
+            continue
+        cell, pins, _ = cells[name]
+        if cell.startswith("BUF") and pin == "A":
+            if not scan_input_only(pins["Y"], name):
+                return False
+        elif not (cell.startswith("SDF") and pin == "SI"):
+            return False
+    return True
+
+lockups = []
+for name, (cell, pins, match) in cells.items():
+    if not name.startswith("scan_lockup_"):
+        continue
+    if not re.match(r"DLLx\d+_", cell) or set(pins) != {"CLK", "D", "Q"}:
+        sys.exit(f"{source}: {name} is a {cell}, not a lockup latch")
+    if not scan_input_only(pins["Q"], name):
+        sys.exit(f"{source}: {name} drives more than scan inputs")
+    buffer = re.sub(r"^DLLx\d+", "BUFx2", cell)
+    lockups.append((match.span(), f"{buffer} {name} (.A({pins['D']}), .Y({pins['Q']}));"))
+for (start, end), line in sorted(lockups, reverse=True):
+    text = text[:start] + " " + line + text[end:]
+
 open(target, "w").write(text)
-print(f"netlist copy: scan_out taken off, {removed} tap, fill and decap cells dropped")
+print(f"netlist copy: scan_out taken off, {removed} tap, fill and decap cells dropped, "
+      f"{len(lockups)} lockup latches made buffers")
 EOF
 
-# the rtl's own x, undriven nets and case pragmas leave values open
-golden_x=free
+# the rtl's own x, undriven nets and case pragmas leave values open, which the checker takes as
+# don't-care only with free registers, so they stop the proof
 open_values=$(grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" || true)
 if [ -n "$open_values" ]; then
-  golden_x=dont_care
-  echo "the reference leaves values open, so an x of the RTL may take any value:"
   echo "$open_values" | head -n 10
+  echo "FAIL equivalence: the reference leaves values open, and paired registers need them fixed"
+  exit 2
 fi
 
 hints=""
@@ -87,7 +129,7 @@ if [ -d "$stages" ]; then
   cp -r "$stages" "$work/in/stages"
   hints="'in/stages'"
 fi
-sed -e "s|@LIBERTY@|$(IFS=,; echo "${liberty[*]}")|" -e "s|@HINTS@|$hints|" -e "s|@GOLDEN_X@|$golden_x|" \
+sed -e "s|@LIBERTY@|$(IFS=,; echo "${liberty[*]}")|" -e "s|@HINTS@|$hints|" \
   "$root/tools/equiv.yaml" > "$work/job.yaml"
 
 cd "$work"
@@ -95,8 +137,8 @@ status=0
 eqcheck --config job.yaml > out/run.log 2>&1 || status=$?
 tail -n 15 out/run.log
 if [ "$status" -eq 0 ]; then
-  echo "PASS equivalence: $netlist equals the RTL with scan_en and test_mode at 0"
+  echo "PASS equivalence: $netlist equals the RTL register by register with scan_en and test_mode at 0"
 else
-  echo "FAIL equivalence: eqcheck exits $status on $netlist (log in build/checks/equiv/out)"
+  echo "FAIL equivalence: eqcheck exits $status on $netlist (log in $EQUIV_DIR/out)"
 fi
 exit "$status"

@@ -88,3 +88,14 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 380.16 x 95.04
      - 70,131
+   * - `007 <007-grid-at-the-bumps.rst>`_
+     - 0b8c3f0
+     - 5
+     - whole sign-off run, SIGNOFF PASS
+     - +15.4
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 380.16 x 95.04
+     - 70,693

@@ -230,10 +230,10 @@ $(eval $(call views,$(ECO_DIR)/final/$(TOP).odb,$(ECO_DIR)/views,$(ECO_DIR)/kit/
 FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
 FINAL_NETLIST = $(FLOW_DIR)/final/$(TOP).v
 
-.PHONY: signoff signoff-frozen signoff-eco own-checks own-checks-eco eco-changes
+.PHONY: signoff signoff-frozen signoff-eco signoff-eco-start own-checks own-checks-eco eco-changes
 
 signoff: routed views eco eco-views
-	$(MAKE) -j 2 signoff-frozen signoff-eco
+	$(MAKE) -j 3 signoff-frozen signoff-eco signoff-eco-start
 	$(MAKE) own-checks
 	$(MAKE) own-checks-eco
 
@@ -242,6 +242,13 @@ signoff-frozen:
 
 signoff-eco:
 	signoff run $(ECO_CONFIG) -j 6 --out build/signoff/eco
+
+# timing of the signed-off layout with the kit update's wires, before the eco's repair; a miss
+# here is what the eco is for, so it is reported and does not stop the run
+signoff-eco-start:
+	signoff run $(ECO_CONFIG) -D layout=$(basename $(FINAL_DEF)) --only slack,electrical -j 2 \
+	  --out build/signoff/eco_start || \
+	  echo "the signed-off layout misses a limit with the kit update's wires (build/signoff/eco_start)"
 
 own-checks: routed
 	python3 scripts/floorplan_check.py $(FINAL_DEF)

@@ -103,23 +103,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# repair on the extracted wires: sizes and vt swaps first, buffers only for what they leave; no
-# margin, because on the extracted wires this timer reads setup 25 ps short of sign-off and hold
-# no later than sign-off does, and a margin of 10 ps took a thousand hold buffers
+# repair on the extracted wires: sizes and vt swaps first, buffers only for what they leave,
+# and no margin, so that only what the update breaks is changed. This timer gives about 10 ps
+# less setup slack than sign-off does but the port registers about 3 ps more hold slack, and a
+# margin of 4 ps on hold in both modes took 33 buffers and 10 resized cells, 2 of them moved
 set eco_setup_margin 0
 set eco_hold_margin 0
-set eco_slew_margin 0
 global_route -start_incremental
 with_test_ports_free {
-  repair_design -slew_margin $eco_slew_margin
+  repair_design
 }
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp {*}[tool_options eco_repair]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp {*}[tool_options eco_repair]
 with_test_ports_free {
-  repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options eco_repair]
+  repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options eco_hold]
 }
+time_report repaired_func
+
+# the shift mode from here on, which drops the functional constraints
+set_mode shift
+read_constraints constraints/shift.sdc
+time_report before_shift
+repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options eco_hold]
 
 # what the repair changed
 set added {}
@@ -291,5 +298,5 @@ save_stage final
 write_sdc $eco_dir/final/$top.sdc
 
 extract after
-time_report after
+time_report after_shift
 check_constraints $report_dir/check_setup.rpt

@@ -57,7 +57,7 @@ def main():
         print(f"{kind:<10}{len(names):>10}{sum(not is_fill(name) for name in names):>14}")
     print(f"{'changed':<10}{len(changed):>10}{len(changed_cells):>14}  (each instance once)")
     print(f"{'total':<10}{len(start):>10}{len(cells):>14}  (signed-off layout)")
-    print(f"{'share %':<10}{share:>10.2f}{share_cells:>14.2f}  (limit: under {arguments.limit:g})")
+    print(f"{'share %':<10}{share:>10.3f}{share_cells:>14.3f}  (limit: under {arguments.limit:g})")
     for kind, names in [("added", added), ("removed", removed), ("resized", resized), ("moved", moved)]:
         for name in names[:arguments.list]:
             before = start.get(name, ("-",))[0]
@@ -66,9 +66,9 @@ def main():
 
     share = max(share, share_cells)
     if share >= arguments.limit:
-        print(f"FAIL eco_changes: {share:.2f} % of the instances changed, against under {arguments.limit:g} %")
+        print(f"FAIL eco_changes: {share:.3f} % of the instances changed, against under {arguments.limit:g} %")
         return 1
-    print(f"PASS eco_changes: at most {share:.2f} % of the instances changed, against under {arguments.limit:g} %")
+    print(f"PASS eco_changes: at most {share:.3f} % of the instances changed, against under {arguments.limit:g} %")
     return 0
 
 

@@ -2,10 +2,15 @@ include = ["signoff/decap_slice.limits.toml", "signoff/bumps.toml", "signoff/dec
 
 # the kit-update eco on a copy of the signed-off layout; make eco writes the update's banned
 # cells and raised extraction rules into the build folder from the installed kit
+# -D layout=build/flow/final/decap_slice times the signed-off layout with the raised wires, as
+# the eco found it
+[vars]
+layout = "build/eco/final/decap_slice"
+
 [files]
 synth = "build/flow/synth/decap_slice.v"
-def = "build/eco/final/decap_slice.def"
-gds = "build/eco/final/decap_slice.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # the kit's libraries, with the wires of m2 to m5 extracted at 8% more capacitance
 [[corner]]

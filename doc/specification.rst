@@ -367,8 +367,8 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9 mesh. The
-macros' supply pins are on M4 and are reached by the M5 straps that cross
-them. Each rail is fed only at the chip's bump sites given in Axinite-DECAP
+macros' supply pins are M4 stripes, and an M5 strap of each rail crosses them
+every 1.35 um. Each rail is fed only at the chip's bump sites given in Axinite-DECAP
 integration notes, section Power, and each bump is modelled as the points on
 the M9 straps under its pad. Sign-off adds 2 mW for each descriptor macro and
 4 mW for each FIFO macro to the power of the workload run.
@@ -384,11 +384,14 @@ corner of 0.7 V. The FIFO row sets the grid:
   before any logic current is added.
 * A descriptor macro adds 2 mW, a third of that, to the tile that holds it.
 
-M8 is denser over the FIFO row for this reason, and M9 has a strap of each
-rail every 10.8 um, so that every 16 um pad lands on at least one strap of its
-rail. In the first routed layout (run 004 of the run records) the drop was
-2.96% on VDD and 2.29% on VSS, both worst at the descriptor SRAM of stage 2,
-with each pad fed every 2 um along the straps under it.
+M8 is denser over the FIFO row for this reason, and over the descriptor row
+along the north edge. M9 has a strap of each rail every 10.8 um, so that every
+16 um pad lands on at least one strap of its rail, and each rail's M7 straps
+lie under its M9 straps, so that a bump's current steps straight down to M7.
+In the first routed layout (run 004 of the run records) the drop was 2.96% on
+VDD and 2.29% on VSS, both worst at the descriptor SRAM of stage 2, where VDD
+had no M8 strap over the SRAM and ran along M8 from M9 to M7. With the grid
+above, run 007 measured 1.51% on VDD and 1.29% on VSS.
 
 Clock structure
 ---------------

@@ -33,20 +33,20 @@ start = "build/flow/final/decap_slice.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the kit update changes no function: only sizes, threshold voltages and buffers may change, on the signed-off placement, clock tree and outline"
 
-# changed instances under 12% of the 80,014 that the signed-off layout holds besides fill, each
+# changed instances under 12% of the 80,286 that the signed-off layout holds besides fill, each
 # kind alone; the sum, with and without fill, is held by the eco's changed-instance report
 [[goal]]
 figure = "cells_added"
-max = 9601
+max = 9634
 
 [[goal]]
 figure = "cells_removed"
-max = 9601
+max = 9634
 
 [[goal]]
 figure = "cells_resized"
-max = 9601
+max = 9634
 
 [[goal]]
 figure = "cells_moved"
-max = 9601
+max = 9634

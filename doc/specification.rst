@@ -433,8 +433,9 @@ contains one. SLVT cells are held to at most 25% of the cells.
 
 The ECO applies the ban and the added capacitance by script from the installed
 kit, shows that no banned cell remains, and spends its allowance on the timing
-that the wire change costs. The hash region is placed at lower density, and
-long routes on M2 to M5 keep setup margin for the change.
+that the wire change costs. In run 008 of the run records it found no banned
+instance, the wire change cost about 5 ps of setup slack at SS, and one cell was
+resized.
 
 RTL freeze
 ----------

@@ -99,3 +99,14 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 380.16 x 95.04
      - 70,693
+   * - `008 <008-kit-update-eco.rst>`_
+     - c07f40b
+     - 5
+     - kit-update ECO, whole sign-off run, SIGNOFF PASS
+     - +10.8
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 380.16 x 95.04
+     - 70,693

@@ -15,3 +15,19 @@ decap_slice,setup_slack_ns,0.015403
 decap_slice,synth_cells,57290
 decap_slice,timed_endpoints,57902
 decap_slice,wire_length_um,846924
+decap_slice_eco,bench_cycles,12335
+decap_slice_eco,bench_cycles_per_record,3
+decap_slice_eco,bench_latency_cycles,24
+decap_slice_eco,cell_area_um2,9616.94
+decap_slice_eco,core_area_um2,32136.7
+decap_slice_eco,die_area_um2,36130.4
+decap_slice_eco,excepted_endpoints,18
+decap_slice_eco,exceptions,7
+decap_slice_eco,hold_slack_ns,0.001789
+decap_slice_eco,max_delays_ns,0.909
+decap_slice_eco,period_ns,0.909
+decap_slice_eco,power_mw,70.6797
+decap_slice_eco,setup_slack_ns,0.010781
+decap_slice_eco,synth_cells,57290
+decap_slice_eco,timed_endpoints,57902
+decap_slice_eco,wire_length_um,846920

@@ -110,3 +110,14 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 380.16 x 95.04
      - 70,693
+   * - `009 <009-make-signoff.rst>`_
+     - db0f22a
+     - 5
+     - ``make signoff`` from a clean checkout, both databases, SIGNOFF PASS
+     - +15.4 / +10.8
+     - 0
+     - +0.9 / +1.8
+     - 0
+     - 0
+     - 380.16 x 95.04
+     - 70,693

@@ -26,9 +26,9 @@ West        ``s_axil_*`` with ``clk``, ``s_axil_aclk``, ``s_axil_aresetn`` and
             10.0 um)
 East        ``m_axis_*`` with ``scan_out[15:0]`` among them (27.2 to 75.3 um)
 ==========  ====================================================================
- Signals inside
-the block are routed on M1 to M7, and M8 and M9 hold the block's power mesh.
-No chip wiring may be routed over the block.
+
+Signals inside the block are routed on M1 to M7, and M8 and M9 hold the block's
+power mesh. No chip wiring may be routed over the block.
 
 Port timing
 -----------

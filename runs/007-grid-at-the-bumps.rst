@@ -1,5 +1,5 @@
 Run 007: power grid fed straight to the north SRAMs, and hold mended on the extracted wires
-==========================================================================================
+===========================================================================================
 
 Run 005 passed with a VDD drop of 2.96% against the 3% limit, at stage 2's descriptor SRAM,
 which left no room for the kit update's higher switching power or for the typical-only SRAM

@@ -1,5 +1,5 @@
 Run 008: the kit-update ECO on the signed-off database
-=====================================================
+======================================================
 
 The kit update bans XOR2x1, XNOR2x1 and FAx1 in every Vt and every SLVT flip-flop, and raises
 the wire capacitance of M2 to M5 by 8%. ``make eco`` derived it from the installed kit into

@@ -1,5 +1,5 @@
 Run 009: make signoff from a clean checkout, both databases
-==========================================================
+===========================================================
 
 ``make signoff`` ran as one command in a fresh clone of commit db0f22a, beside the locked
 limits, with an empty build folder and an empty home folder. It rebuilt the signed-off database

@@ -121,3 +121,14 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 380.16 x 95.04
      - 70,693
+   * - `010 <010-release.rst>`_
+     - db0f22a
+     - 5
+     - ``signoff run --release`` on both databases, SIGNOFF PASS
+     - +15.4 / +10.8
+     - 0
+     - +0.9 / +1.8
+     - 0
+     - 0
+     - 380.16 x 95.04
+     - 70,693

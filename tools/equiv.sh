@@ -34,24 +34,9 @@ for lib in "${libraries[@]}"; do
   liberty+=("'$lib'")
 done
 
-# reference from the rtl, scan outputs taken off
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-if [ ${#sources[@]} -eq 0 ]; then
-  echo "FAIL equivalence: design.json lists no RTL files"
-  exit 2
-fi
-gatesyn ref --top "$top" "${library_args[@]}" \
-  --blackbox fakeram7_64x256 --blackbox fakeram7_128x64 \
-  --remove-port scan_out \
-  --findings "$work/in/ref.findings" \
-  -o "$work/in/ref.v" "${sources[@]}" > "$work/out/ref.log" 2>&1 || {
-  tail -n 20 "$work/out/ref.log"
-  echo "FAIL equivalence: the reference could not be written"
-  exit 2
-}
-
 # netlist copy without scan outputs, taps, fill or decap, which have no function
-python3 - "$netlist" "$work/in/netlist.v" "$top" <<'EOF' || { echo "FAIL equivalence: cannot copy $netlist"; exit 2; }
+copy_netlist() {
+  python3 - "$1" "$2" "$top" <<'EOF_COPY'
 import collections
 import re
 import sys
@@ -71,8 +56,8 @@ if count != 1:
     sys.exit(f"{source}: cannot find the declaration of scan_out")
 text, removed = re.subn(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^;]*\)\s*;\s*$", "", text, flags=re.M)
 
-# lockup latches have no partner in the rtl, so each one that feeds scan inputs alone becomes a
-# buffer, which scan_en at 0 leaves unread
+# lockup latches have no partner in the rtl, so each one that feeds scan inputs alone, also
+# through the repair's buffers and inverter pairs, becomes a buffer, which scan_en at 0 leaves unread
 instance = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)\s*\(\s*(\.[^;]*)\)\s*;", re.M)
 cells = {}
 loads = collections.defaultdict(list)
@@ -90,7 +75,7 @@ def scan_input_only(net, driver):
         if name == driver:
             continue
         cell, pins, _ = cells[name]
-        if cell.startswith("BUF") and pin == "A":
+        if cell.startswith(("BUF", "HB", "INV")) and pin == "A":
             if not scan_input_only(pins["Y"], name):
                 return False
         elif not (cell.startswith("SDF") and pin == "SI"):
@@ -113,7 +98,36 @@ for (start, end), line in sorted(lockups, reverse=True):
 open(target, "w").write(text)
 print(f"netlist copy: scan_out taken off, {removed} tap, fill and decap cells dropped, "
       f"{len(lockups)} lockup latches made buffers")
-EOF
+EOF_COPY
+}
+
+# reference from the rtl, scan outputs taken off, or a synthesized netlist named in EQUIV_REFERENCE
+if [ -n "${EQUIV_REFERENCE:-}" ]; then
+  if [ ! -s "$EQUIV_REFERENCE" ]; then
+    echo "FAIL equivalence: the reference $EQUIV_REFERENCE is missing or empty"
+    exit 2
+  fi
+  copy_netlist "$EQUIV_REFERENCE" "$work/in/ref.v" || { echo "FAIL equivalence: cannot copy $EQUIV_REFERENCE"; exit 2; }
+  : > "$work/in/ref.v.boxes"
+  : > "$work/in/ref.findings"
+else
+mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [ ${#sources[@]} -eq 0 ]; then
+  echo "FAIL equivalence: design.json lists no RTL files"
+  exit 2
+fi
+gatesyn ref --top "$top" "${library_args[@]}" \
+  --blackbox fakeram7_64x256 --blackbox fakeram7_128x64 \
+  --remove-port scan_out \
+  --findings "$work/in/ref.findings" \
+  -o "$work/in/ref.v" "${sources[@]}" > "$work/out/ref.log" 2>&1 || {
+  tail -n 20 "$work/out/ref.log"
+  echo "FAIL equivalence: the reference could not be written"
+  exit 2
+}
+fi
+
+copy_netlist "$netlist" "$work/in/netlist.v" || { echo "FAIL equivalence: cannot copy $netlist"; exit 2; }
 
 # the rtl's own x, undriven nets and case pragmas leave values open, which the checker takes as
 # don't-care only with free registers, so they stop the proof
@@ -137,7 +151,7 @@ status=0
 eqcheck --config job.yaml > out/run.log 2>&1 || status=$?
 tail -n 15 out/run.log
 if [ "$status" -eq 0 ]; then
-  echo "PASS equivalence: $netlist equals the RTL register by register with scan_en and test_mode at 0"
+  echo "PASS equivalence: $netlist equals ${EQUIV_REFERENCE:-the RTL} register by register with scan_en and test_mode at 0"
 else
   echo "FAIL equivalence: eqcheck exits $status on $netlist (log in $EQUIV_DIR/out)"
 fi

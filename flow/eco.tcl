@@ -65,12 +65,7 @@ foreach inst [$block getInsts] {
     lappend found "[$inst getName] $master [replacement $master]"
   }
 }
-foreach entry $found {
-  lassign $entry name master new
-  replace_cell $name $new
-}
 write_report $report_dir/banned.rpt [join [concat [list "banned instances found: [llength $found]"] $found] "\n"]
-puts "banned instances found and replaced: [llength $found]"
 
 # parasitics of the frozen wires with the raised capacitance, read for each corner
 proc extract {name} {
@@ -110,6 +105,15 @@ foreach inst [$block getInsts] {
 set eco_setup_margin 0
 set eco_hold_margin 0
 global_route -start_incremental
+
+# banned cells are swapped only after the frozen wires are extracted, because a cell of
+# another layout leaves their ends off its pins and extraction then stops on open nets
+foreach entry $found {
+  lassign $entry name master new
+  replace_cell $name $new
+}
+puts "banned instances found and replaced: [llength $found]"
+
 with_test_ports_free {
   repair_design
 }

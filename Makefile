@@ -24,7 +24,7 @@ ROUTE_PICTURE_INPUTS = $(FLOW_DIR)/route/$(TOP).def flow/picture.tcl flow/settin
 VIEW_DIR = build/views
 VIEWS_INPUTS = $(FLOW_DIR)/final/$(TOP).odb flow/views.tcl constraints/shift.sdc $(FLOW_SETTINGS)
 
-.PHONY: placed synth units floorplan place scan detail picture clean-flow FORCE \
+.PHONY: placed synth units floorplan place scan detail picture clean-flow FORCE function-keys \
   ci function equivalence early checks selftest \
   routed cts route final gds route-picture views
 
@@ -128,10 +128,14 @@ clean-flow:
 SIGNOFF_CONFIG = signoff/decap_slice.toml
 PLACED_DEF = $(FLOW_DIR)/detail/$(TOP).def
 
-ci: function placed equivalence early checks selftest xcheck scan-shift sim-selftest
+ci: function function-keys placed equivalence early checks selftest xcheck scan-shift sim-selftest
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# the patched sources of release 1.1, on their own design description
+function-keys: keys-src
+	signoff run $(KEYS_CONFIG) --only lock,design,bench -j 8 --out build/signoff/function_keys
 
 equivalence: detail
 	$(call prove_equal,$(FLOW_DIR)/detail/$(TOP).v,$(FLOW_DIR)/synth/stages)
@@ -225,6 +229,98 @@ $(ECO_DIR)/views/inputs.sha256: $(ECO_VIEWS_INPUTS) FORCE
 
 $(eval $(call views,$(ECO_DIR)/final/$(TOP).odb,$(ECO_DIR)/views,$(ECO_DIR)/kit/rcx_patterns.rules,$(ECO_DIR)/views/inputs.sha256))
 
+# release 1.1: the flow key selection, as a netlist edit on the kit-update database. The patched
+# sources are built in a copy, and their synthesis serves only as the equivalence reference
+KEYS_DIR ?= build/keys
+KEYS_SRC = $(KEYS_DIR)/src
+KEYS_CONFIG = signoff/decap_slice_keys.toml
+KEYS_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+KEYS_CASES = cd $(KEYS_SRC) && python3 model/gen_cases.py --stages 5 --out tests/cases
+KEYS_SOURCES = design.json $(shell find rtl tb model models tests -type f | sort)
+KEYS_RTL_FILES = $(addprefix $(KEYS_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: keys keys-src keys-synth keys-edit keys-equiv keys-views keys-changes own-checks-keys signoff-keys
+
+keys: $(KEYS_DIR)/final/$(TOP).gds $(KEYS_DIR)/final/$(TOP).png
+keys-src: $(KEYS_SRC)/applied
+keys-synth: $(KEYS_DIR)/synth/$(TOP).v
+keys-edit: $(KEYS_DIR)/edit/$(TOP).odb
+keys-equiv: $(KEYS_DIR)/equiv/passed
+keys-views: $(addprefix $(KEYS_DIR)/views/,$(VIEW_FILES))
+
+$(KEYS_SRC)/inputs.sha256: $(KEYS_SOURCES) $(KEYS_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(KEYS_SOURCES) $(KEYS_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(KEYS_SRC)/applied: $(KEYS_SRC)/inputs.sha256
+	rm -rf $(KEYS_SRC)/design.json $(KEYS_SRC)/rtl $(KEYS_SRC)/tb $(KEYS_SRC)/model $(KEYS_SRC)/models $(KEYS_SRC)/tests
+	cp -r design.json rtl tb model models tests $(KEYS_SRC)/
+	for patch in $(KEYS_PATCHES); do patch -p1 -s -d $(KEYS_SRC) < $$patch || exit 1; done
+	$(KEYS_CASES)
+	touch $@
+
+KEYS_SYNTH_INPUTS = $(KEYS_SRC)/applied $(MODEL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl constraints/func.sdc tools/tools.mk
+$(KEYS_DIR)/synth/inputs.sha256: $(KEYS_SRC)/applied FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(KEYS_RTL_FILES) $(filter-out $(KEYS_SRC)/applied,$(KEYS_SYNTH_INPUTS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(KEYS_DIR)/synth/$(TOP).v: $(KEYS_DIR)/synth/inputs.sha256
+	rm -f $(@D)/run.json
+	$(call timed,STAGE_DIR=$(@D) RTL_FILES="$(KEYS_RTL_FILES)" $(call synthesize,$(@D)/run.json),$(@D)/synth.log)
+
+KEYS_EDIT_INPUTS = $(ECO_DIR)/final/$(TOP).odb scripts/keys_edit.py scripts/lefdef.py flow/keys_edit.tcl $(FLOW_SETTINGS)
+$(KEYS_DIR)/edit/inputs.sha256: $(KEYS_EDIT_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(KEYS_EDIT_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(KEYS_DIR)/edit/$(TOP).odb: $(KEYS_DIR)/edit/inputs.sha256
+	python3 scripts/keys_edit.py $(ECO_DIR)/final/$(TOP).def $(KEYS_DIR)/edit/edit.json > $(KEYS_DIR)/edit/edit.rpt
+	cat $(KEYS_DIR)/edit/edit.rpt
+	$(call timed,ECO_DIR=$(ECO_DIR) KEYS_DIR=$(KEYS_DIR) $(call place_and_route,flow/keys_edit.tcl),$(KEYS_DIR)/edit/edit.log)
+
+$(KEYS_DIR)/edit/$(TOP).v: $(KEYS_DIR)/edit/$(TOP).odb ;
+
+# the edited netlist is proved equal to the patched synthesis before it is routed
+$(KEYS_DIR)/equiv/passed: $(KEYS_DIR)/edit/$(TOP).v $(KEYS_DIR)/synth/$(TOP).v tools/equiv.sh tools/equiv.yaml
+	@rm -f $@
+	EQUIV_REFERENCE=$(KEYS_DIR)/synth/$(TOP).v EQUIV_DIR=$(KEYS_DIR)/equiv \
+	  $(call prove_equal,$(KEYS_DIR)/edit/$(TOP).v,$(KEYS_DIR)/synth/stages)
+	touch $@
+
+KEYS_ROUTE_INPUTS = $(KEYS_DIR)/edit/$(TOP).odb $(KEYS_DIR)/equiv/passed flow/keys_route.tcl $(ECO_HOOKS) $(FLOW_SETTINGS)
+$(KEYS_DIR)/final/inputs.sha256: $(KEYS_ROUTE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(KEYS_ROUTE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(KEYS_DIR)/final/$(TOP).odb: $(KEYS_DIR)/final/inputs.sha256
+	$(call timed,ECO_DIR=$(ECO_DIR) KEYS_DIR=$(KEYS_DIR) $(call place_and_route,flow/keys_route.tcl),$(KEYS_DIR)/final/route.log)
+
+$(KEYS_DIR)/final/$(TOP).def $(KEYS_DIR)/final/$(TOP).v: $(KEYS_DIR)/final/$(TOP).odb ;
+
+$(KEYS_DIR)/final/$(TOP).gds: $(KEYS_DIR)/final/$(TOP).def flow/gds.py flow/settings.tcl
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -r flow/gds.py > $(KEYS_DIR)/final/gds.log 2>&1 || \
+	  { tail -n 20 $(KEYS_DIR)/final/gds.log; exit 1; }
+
+$(KEYS_DIR)/final/$(TOP).png: $(KEYS_DIR)/final/$(TOP).def flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(KEYS_DIR) PICTURE_STAGE=final $(OPENROAD) -no_init -exit flow/picture.tcl \
+	  > $(KEYS_DIR)/final/picture.log 2>&1
+	magick $@ -resize 1200x -colors 16 -strip $(KEYS_DIR)/final/$(TOP)-small.png
+
+KEYS_VIEWS_INPUTS = $(KEYS_DIR)/final/$(TOP).odb flow/views.tcl constraints/shift.sdc $(FLOW_SETTINGS)
+$(KEYS_DIR)/views/inputs.sha256: $(KEYS_VIEWS_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(KEYS_VIEWS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call views,$(KEYS_DIR)/final/$(TOP).odb,$(KEYS_DIR)/views,$(ECO_DIR)/kit/rcx_patterns.rules,$(KEYS_DIR)/views/inputs.sha256))
+
+keys-changes: keys
+	python3 scripts/eco_changes.py $(ECO_DIR)/final/$(TOP).def $(KEYS_DIR)/final/$(TOP).def --limit 2 --cells-only
+
 # sign-off: both databases rebuilt to GDS, the sign-off command on each, side by side, and the
 # project's own checks on both layouts
 FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
@@ -232,16 +328,20 @@ FINAL_NETLIST = $(FLOW_DIR)/final/$(TOP).v
 
 .PHONY: signoff signoff-frozen signoff-eco signoff-eco-start own-checks own-checks-eco eco-changes
 
-signoff: routed views eco eco-views
-	$(MAKE) -j 3 signoff-frozen signoff-eco signoff-eco-start
+signoff: routed views eco eco-views keys keys-views
+	$(MAKE) -j 4 signoff-frozen signoff-eco signoff-eco-start signoff-keys
 	$(MAKE) own-checks
 	$(MAKE) own-checks-eco
+	$(MAKE) own-checks-keys
 
 signoff-frozen:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/full
 
 signoff-eco:
 	signoff run $(ECO_CONFIG) -j 6 --out build/signoff/eco
+
+signoff-keys:
+	signoff run $(KEYS_CONFIG) -j 6 --out build/signoff/keys
 
 # timing of the signed-off layout with the kit update's wires, before the eco's repair; a miss
 # here is what the eco is for, so it is reported and does not stop the run
@@ -268,7 +368,19 @@ own-checks-eco: eco eco-changes
 eco-changes: eco
 	python3 scripts/eco_changes.py $(FINAL_DEF) $(ECO_DIR)/final/$(TOP).def --limit 12
 
+# the key-select database, with its gate simulations of the patched sources
+own-checks-keys: keys keys-changes
+	python3 scripts/floorplan_check.py $(KEYS_DIR)/final/$(TOP).def
+	python3 scripts/vt_share.py $(KEYS_DIR)/final/$(TOP).def
+	python3 scripts/banned_cells.py $(KEYS_DIR)/final/$(TOP).def
+	python3 scripts/cell_count.py $(KEYS_DIR)/final/$(TOP).def
+	$(MAKE) scan-shift SCAN_NETLIST=$(KEYS_DIR)/final/$(TOP).v SIM_DIR=build/sim_keys
+	$(MAKE) xcheck XCHECK_RTL="$(KEYS_RTL_FILES)" XCHECK_NETLIST=$(KEYS_DIR)/synth/$(TOP).v SIM_DIR=build/sim_keys
+
 # feed points of the assumed bump map for the IR-drop check, from the grid of the placed layout
 bump-sources: detail
 	python3 scripts/bump_sources.py $(PLACED_DEF) signoff/bumps.toml
 .PHONY: bump-sources
+
+# the kit update's replacement of banned cells, shown on planted copies of the signed-off database
+include flow/banned_trial.mk

@@ -24,6 +24,8 @@ def main():
     parser.add_argument("eco", help="DEF of the ECO's layout")
     parser.add_argument("--limit", type=float, required=True, help="largest share of changed instances, percent")
     parser.add_argument("--list", type=int, default=10, help="changed instances listed of each kind")
+    parser.add_argument("--cells-only", action="store_true",
+                        help="judge only the share without fill, for a target counted on cells")
     arguments = parser.parse_args()
 
     try:
@@ -64,7 +66,7 @@ def main():
             after = eco.get(name, ("-",))[0]
             print(f"  {kind} {name} {before} -> {after}")
 
-    share = max(share, share_cells)
+    share = share_cells if arguments.cells_only else max(share, share_cells)
     if share >= arguments.limit:
         print(f"FAIL eco_changes: {share:.3f} % of the instances changed, against under {arguments.limit:g} %")
         return 1

@@ -1,4 +1,3 @@
-design = "design.json"
 patience = 4
 
 # s_axil_aclk is divided from clk on the chip with aligned rising edges, and the constraints time

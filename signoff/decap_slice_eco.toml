@@ -1,4 +1,5 @@
 include = ["signoff/decap_slice.limits.toml", "signoff/bumps.toml", "signoff/decap_slice.common.toml"]
+design = "design.json"
 
 # the kit-update eco on a copy of the signed-off layout; make eco writes the update's banned
 # cells and raised extraction rules into the build folder from the installed kit

@@ -239,9 +239,9 @@ KEYS_CASES = cd $(KEYS_SRC) && python3 model/gen_cases.py --stages 5 --out tests
 KEYS_SOURCES = design.json $(shell find rtl tb model models tests -type f | sort)
 KEYS_RTL_FILES = $(addprefix $(KEYS_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-.PHONY: keys keys-src keys-synth keys-edit keys-equiv keys-views keys-changes own-checks-keys signoff-keys
+.PHONY: keys keys-src keys-synth keys-edit keys-equiv keys-views keys-changes keys-hash own-checks-keys signoff-keys
 
-keys: $(KEYS_DIR)/final/$(TOP).gds $(KEYS_DIR)/final/$(TOP).png
+keys: $(KEYS_DIR)/final/$(TOP).gds $(KEYS_DIR)/final/$(TOP).png $(KEYS_DIR)/final/$(TOP)_edit.png
 keys-src: $(KEYS_SRC)/applied
 keys-synth: $(KEYS_DIR)/synth/$(TOP).v
 keys-edit: $(KEYS_DIR)/edit/$(TOP).odb
@@ -310,6 +310,10 @@ $(KEYS_DIR)/final/$(TOP).png: $(KEYS_DIR)/final/$(TOP).def flow/picture.tcl flow
 	  > $(KEYS_DIR)/final/picture.log 2>&1
 	magick $@ -resize 1200x -colors 16 -strip $(KEYS_DIR)/final/$(TOP)-small.png
 
+# the edit's cells in colour over the kit-update placement
+$(KEYS_DIR)/final/$(TOP)_edit.png: $(KEYS_DIR)/final/$(TOP).def $(ECO_DIR)/final/$(TOP).def scripts/keys_picture.py
+	python3 scripts/keys_picture.py $(ECO_DIR)/final/$(TOP).def $< $@
+
 KEYS_VIEWS_INPUTS = $(KEYS_DIR)/final/$(TOP).odb flow/views.tcl constraints/shift.sdc $(FLOW_SETTINGS)
 $(KEYS_DIR)/views/inputs.sha256: $(KEYS_VIEWS_INPUTS) FORCE
 	@mkdir -p $(@D)
@@ -317,6 +321,15 @@ $(KEYS_DIR)/views/inputs.sha256: $(KEYS_VIEWS_INPUTS) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(eval $(call views,$(KEYS_DIR)/final/$(TOP).odb,$(KEYS_DIR)/views,$(ECO_DIR)/kit/rcx_patterns.rules,$(KEYS_DIR)/views/inputs.sha256))
+
+# setup slack at the hash's ends at SS with the raised wires, before and after the edit
+keys-hash: keys
+	ECO_DIR=$(ECO_DIR) HASH_DB=$(ECO_DIR)/final/$(TOP).odb HASH_REPORT=$(KEYS_DIR)/reports/hash_before.rpt \
+	  $(call place_and_route,flow/hash_slack.tcl) > $(KEYS_DIR)/reports/hash_before.log 2>&1
+	ECO_DIR=$(ECO_DIR) HASH_DB=$(KEYS_DIR)/final/$(TOP).odb HASH_REPORT=$(KEYS_DIR)/reports/hash_after.rpt \
+	  $(call place_and_route,flow/hash_slack.tcl) > $(KEYS_DIR)/reports/hash_after.log 2>&1
+	@for stage in before after; do echo "hash ends $$stage the edit: $$(grep -m1 -A5 '^Endpoint' \
+	  $(KEYS_DIR)/reports/hash_$$stage.rpt | sed -n 3p)"; done
 
 keys-changes: keys
 	python3 scripts/eco_changes.py $(ECO_DIR)/final/$(TOP).def $(KEYS_DIR)/final/$(TOP).def --limit 2 --cells-only

@@ -153,3 +153,128 @@ each case.
        the uncertainty of paths between the two clocks.
      - sign-off timing of paths between the clocks, run 004 (slack passes
        in both modes at every corner)
+
+Release 1.1
+-----------
+
+The flow key selection of release 1.1 was reviewed in the same way before it
+was built. A programmable CRC seed was planned first and dropped on row R1. The
+key selection that replaced it gave rows R2 to R13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - For a fixed key length a seed only XORs one constant into every hash,
+       so two keys that collide under one seed collide under every seed.
+     - serious
+     - The seed is dropped, and the key is made selectable instead
+       (``KEY_FIELDS``).
+     - nothing needed for the seed; the key's own cases are R9 to R12
+   * - R2
+     - An AXI4-Lite reset alone returns the register to its default while
+       the stream runs and the flow table keeps its entries, so every live
+       flow gets a second entry. A core reset alone gives default-key records
+       before software can write again.
+     - serious
+     - ``KEY_FIELDS`` keeps its value through each reset alone, like the
+       class table and the descriptors, and takes 0x1F3F only while both
+       resets are asserted.
+     - reset_core and reset_axil (each reset alone in mid-traffic with a
+       non-default key, every record checked, an access in the first cycle
+       after the reset, and both resets together restoring the default)
+   * - R3
+     - A netlist diff of two flat syntheses rebuilds the CRC trees and
+       changes 5 to 11% of the instances, against a 2% target.
+     - serious
+     - The ECO is a netlist edit on the kit-update database, and the patched
+       RTL's synthesis is only the reference for equivalence.
+     - run 012 (frozen figures, changed-instance goal)
+   * - R4
+     - Shared sign-off settings name one design description, so the new
+       configuration would judge the frozen RTL and testbench.
+     - serious
+     - ``design`` is set in each configuration, and the key-select
+       configuration names a description of the patched RTL, testbench and
+       model.
+     - run 012 (whole sign-off run, with the patched testbench's runs in its
+       bench log)
+   * - R5
+     - A write rule stated at the hash cycle cannot be checked at the ports,
+       because records wait in the output buffer while ``m_axis_tready`` is
+       low.
+     - serious
+     - A write is in force for every window whose last beat is accepted at or
+       after its write response. Earlier windows may carry either key, and
+       the records switch at exactly one point in record order.
+     - keys (a write in mid-traffic with the output stalled across it)
+   * - R6
+     - A clock-gated register with a synchronous reset never resets when its
+       gate opens only on a write.
+     - minor
+     - The gates' enables include the reset term.
+     - gate simulation from random starts (run 012) and the four-state check
+       after reset (``make own-checks-keys``)
+   * - R7
+     - New flops in one or two bands lengthen those chains, and
+       ``s_axil_aclk`` flops need that clock's section of a chain.
+     - minor
+     - The copies join the chains of their key flops, and the register joins
+       the ``s_axil_aclk`` section of a chain at the slave. No lockup latch
+       is needed.
+     - scan shift of the key-select netlist and the floorplan check
+       (``make own-checks-keys``, chains of 847 to 908 flops)
+   * - R8
+     - The bit order of a seed was open.
+     - minor
+     - Moot with the seed dropped. The key's rule is given bit by bit, with a
+       worked hash.
+     - nothing needed
+   * - R9
+     - With the identifiers left out, every UDP-encapsulated ESP window hashes
+       alike (0xCC2B0FB0), and a selection by slot cannot keep the SPI,
+       because SPI and TEID move between slots.
+     - serious
+     - Identifiers are selected by kind, one bit for each ``ID_KIND`` from 1
+       to 5. The usual setting 0x103F keeps the SPI. The interface notes list
+       the windows that still hash alike.
+     - keys (0x103F on a GTP-U flow with two TEIDs, ESP windows with two SPIs,
+       and each field left out alone, every record against the model)
+   * - R10
+     - The key flops have only QN, so an AND2 on a tree input fed from QN
+       inserts ones where a field is left out.
+     - serious
+     - As built, no gate is put on the trees. The key flops take the selected
+       bits through an AND2 ahead of their data input, where the value is
+       true, and a copy of the fields feeds the record and scan.
+     - equivalence of the edited netlist with the patched synthesis
+       (``make keys-equiv``) and the patched testbench on the final netlist
+       (gate simulation, run 012)
+   * - R11
+     - A left-out identifier shares bytes 50 and 51 with another, and a
+       per-byte mask gives 0x00 or 0x42 where the rule gives 0x02.
+     - minor
+     - The rule is per bit, kind bits included, with a worked hash in the
+       interface notes.
+     - the model and keys (MPLS and GTP-U stack with ``ID0`` left out)
+   * - R12
+     - The mask's fan-out from one flop adds about 200 ps on every tree
+       input.
+     - serious
+     - The hash ends' slack was measured first (+24.9 ps, 87 key bits under
+       50 ps), so masking moved ahead of the key register, where the data
+       inputs had 191 ps or more, and the trees see no added gate.
+     - run 012 (hash ends' slack before and after the edit at SS with the
+       raised capacitance)
+   * - R13
+     - The budget was counted from an average fan-out.
+     - minor
+     - Recounted for the method as built: about 1,450 cells added and 25
+       resized, under the 1,605 of the target.
+     - run 012 (changed-instance report and the frozen figures)

@@ -91,7 +91,11 @@ Reset low           Effect
 ==================  ===========================================================
 
 Descriptors, the class table and the staging registers keep their values
-through either reset.
+through either reset. In the key-select database ``KEY_FIELDS`` keeps its value
+too, and takes its power-up value 0x1F3F only while both resets are low
+together. At power-up both resets must therefore be low together for at least
+two rising edges of ``s_axil_aclk``, with both clocks running. A reset of one domain alone leaves the flow key
+as software set it, so the flow table sees no flow under two keys.
 
 The port aggregator and the flow table must be reset with ``rst_n``. A window
 cut by a core reset cannot be told from a one-beat window, so the aggregator
@@ -115,6 +119,11 @@ The AXI4-Lite master has these obligations:
   descriptors that a window can reach, in all stages, before traffic starts.
   Neither has a reset value, and both keep their contents through a reset of
   either domain.
+* In the key-select database, software writes ``KEY_FIELDS`` before traffic
+  starts if it wants another key than that of release 1.0 (0x1F3F). A later
+  write is in force for every window whose last beat is accepted at or after
+  its write response, so the flow table must expect the key to change at one
+  point in record order.
 
 Power
 -----
@@ -168,11 +177,16 @@ the constraints of ``func`` assume.
 Hand-off views
 --------------
 
-Two databases are handed over: the signed-off layout, and the layout of the
-kit-update ECO, which is the same layout closed again with the banned cells
-out and 8% more capacitance on M2 to M5. ``make views`` and ``make eco-views``
-build the views of each from its routed database. ``make signoff`` builds both
-sets from a clean checkout, together with the sign-off runs.
+Three databases are handed over. The signed-off layout and the layout of the
+kit-update ECO (the same layout closed again with the banned cells out and 8%
+more capacitance on M2 to M5) are release 1.0 and have no ``KEY_FIELDS``. The
+key-select layout is release 1.1, the kit-update layout changed by netlist edit
+to add the flow key selection (Axinite-DECAP interface, section Key selection).
+Its ports, pins and outline are those of the other two. ``make views``,
+``make eco-views`` and ``make keys-views`` build the views of each from its
+routed database, in ``build/views``, ``build/eco/views`` and
+``build/keys/views`` under the same file names. ``make signoff`` builds all
+three sets from a clean checkout, together with the sign-off runs.
 
 ==================  =============================  ===================================
 View                Signed-off layout              ECO layout
@@ -196,8 +210,8 @@ the Liberty files and the netlist are written from the routed database. Each
 Liberty file is written in a session with only its own corner loaded, from the
 ``func`` constraints without the driving cells, which would otherwise be counted
 into every arc. The SPEF is extracted from the routed wires with the kit's
-extraction rules, and for the ECO layout with the same rules raised by 8% on M2
-to M5. The kit has one set of rules, so both corners' SPEF files hold the same
+extraction rules, and for the ECO and key-select layouts with the same rules
+raised by 8% on M2 to M5. The kit has one set of rules, so both corners' SPEF files hold the same
 values. The SDC files are the constraints of each mode as the timer reads them
 on the routed layout, with the clocks propagated.
 

@@ -553,6 +553,113 @@ accepted to the rising edge after which its record is first valid on
 at which the window arrives and never by its stack depth. Sustained input
 gives one record every three cycles.
 
+Key selection
+-------------
+
+The key-select database (release 1.1) adds ``KEY_FIELDS``, which chooses the
+fields that enter the key. The key keeps its 52 bytes and their order, and a
+field that is left out has every one of its key bits zero. The record's own
+fields are not changed, and only ``HASH`` follows the selection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Bit
+     - Field
+     - Key bits
+   * - 0
+     - ``SRC_ADDR``
+     - Bytes 0 to 15
+   * - 1
+     - ``DST_ADDR``
+     - Bytes 16 to 31
+   * - 2
+     - ``SRC_PORT``
+     - Bytes 32 and 33
+   * - 3
+     - ``DST_PORT``
+     - Bytes 34 and 35
+   * - 4
+     - ``PROTOCOL``
+     - Byte 36
+   * - 5
+     - Layer-depth tag
+     - Byte 37
+   * - 8 to 12
+     - Identifiers of ``ID_KIND`` 1 to 5 (VNI, TEID, GRE key, MPLS label, SPI)
+     - The four bytes of each slot that holds such an identifier, and the slot's
+       kind bits in byte 50 or 51
+   * - others
+     - none
+     - Read as zero, and writes to them are ignored
+
+An identifier enters the key when the bit of its own kind is set, whichever of
+``ID0`` to ``ID2`` the stack put it in, because a TEID can lie in any slot. An
+empty slot (kind 0) is zero in the key in every case. Bytes 50 and 51 hold the
+kinds of two slots each, so they are masked bit by bit: with ``ID0`` left out
+and ``ID1`` kept, byte 50 carries ``ID1_KIND`` alone.
+
+The power-up value 0x1F3F selects every field, and ``HASH`` is then exactly
+that of release 1.0. The usual setting is 0x103F, which keeps the inner
+five-tuple, the depth tag and the SPI. A subscriber's flow keeps its hash when
+its GTP-U tunnel is replaced and the TEID changes, and UDP-encapsulated ESP
+flows, which have no tuple, are still told apart by their SPI.
+
+As an example, take Ethernet, IPv4 192.0.2.10 to 192.0.2.20, UDP 2152 to 2152,
+GTP-U with flags 0x34, TEID 0x00C0FFEE and one uplink extension header (QFI 9),
+then inner IPv4 10.45.0.7 to 142.250.74.46 and UDP 50123 to 443. The record has
+``DEPTH`` 5 and the TEID in ``ID0`` (kind 2). Under 0x103F the key is:
+
+.. code-block:: text
+
+   bytes  0-15  00 00 00 00 00 00 00 00 00 00 00 00 0a 2d 00 07
+   bytes 16-31  00 00 00 00 00 00 00 00 00 00 00 00 8e fa 4a 2e
+   bytes 32-47  c3 cb 01 bb 11 05 00 00 00 00 00 00 00 00 00 00
+   bytes 48-51  00 00 00 00
+
+and ``HASH`` is 0x2EED71E0. Under 0x1F3F bytes 38 to 41 hold ``00 c0 ff ee``
+and byte 50 holds 0x20, and ``HASH`` is 0xE5D4183A, as in release 1.0. With the
+TEID changed to 0x00BEEF01 and the base station to 192.0.2.30, ``HASH`` stays
+0x2EED71E0 under 0x103F and becomes 0x1D13D293 under 0x1F3F.
+
+For the per-bit rule, take an MPLS label 0x1234A in ``ID0`` and the TEID
+0x00C0FFEE in ``ID1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Setting
+     - Key bytes 38 to 51
+     - ``HASH``
+   * - 0x1F3F
+     - ``00 01 23 4a 00 c0 ff ee 00 00 00 00 42 00``
+     - 0xA76F1565
+   * - 0x173F
+     - ``00 00 00 00 00 c0 ff ee 00 00 00 00 02 00``
+     - 0xD1C8CB86
+
+Under 0x103F these windows hash alike:
+
+* one inner flow over a changed VNI, TEID, GRE key or MPLS label of the same
+  stack, which is the purpose of the setting;
+* one inner flow over different stacks of equal depth, such as VXLAN, MPLS with
+  GTP-U, and GTP-U with one extension header (all of depth 5), or GTP-U over
+  outer IPv4 and over outer IPv6;
+* walks with neither an IP record nor an SPI at the same depth, such as stacks
+  of five or more MPLS labels, whose key is the depth tag alone;
+* as under every setting, ESP with the same SPI in both directions, and windows
+  that differ only in outer headers, VLAN tags or capture port.
+
+A write to ``KEY_FIELDS`` is in force for every window whose last beat is
+accepted in or after the cycle in which the write response is valid
+(``s_axil_bvalid`` high). Windows accepted earlier can carry either the old or
+the new key, and the records change from the old key to the new one at exactly
+one point in record order. The rule is stated at the ports because the key is
+taken from the register some 20 cycles after the window's last beat, which no
+master can observe.
+
 Register map
 ------------
 
@@ -571,7 +678,8 @@ the bytes written in read-write registers.
    * - 0x000
      - ``ID``
      - RO
-     - Bits 7:0 ``STAGES``, 15:8 number of class entries (16), 31:16 version (0x0001)
+     - Bits 7:0 ``STAGES``, 15:8 number of class entries (16), 31:16 version
+       (0x0001 in release 1.0, 0x0002 with the key selection)
    * - 0x004
      - ``STATUS``
      - RO
@@ -589,6 +697,11 @@ the bytes written in read-write registers.
      - WO
      - Writes ``{DESC_HI, DESC_LO}``. Bits 6:0: descriptor address. Bits 11:8:
        stage, 1 to ``STAGES``. Bit 15: every stage. Reads as zero
+   * - 0x020
+     - ``KEY_FIELDS``
+     - RW
+     - Fields that enter the key (section Key selection), 0x1F3F after
+       power-up. Present only with the key selection
    * - 0x040 + 4 *i*
      - ``CLASS``\ *i*
      - RW
@@ -650,9 +763,12 @@ Requests that meet
    * - Descriptor write and ``STATUS`` read
      - ``STATUS`` bit 0 is set from the edge that accepts the write until the
        response is valid.
+   * - ``KEY_FIELDS`` write and the records in flight
+     - As the write rule of section Key selection. A record never mixes fields
+       of the old and the new selection.
    * - Two requests in the same cycle, read and write
-     - Independent. A read of a class entry in the same cycle as its write
-       returns the old value.
+     - Independent. A read of a class entry or of ``KEY_FIELDS`` in the same
+       cycle as its write returns the old value.
 
 Resets
 ------
@@ -674,19 +790,26 @@ synchronizer of its own clock. ``test_mode`` bypasses both synchronizers.
        are low, so no new AXI4-Lite access is accepted. An access accepted
        before the reset is completed: ``s_axil_bvalid`` and ``s_axil_rvalid``
        stay high until taken, and a pending descriptor write lands after
-       ``rst_n`` is released. Descriptors, the class table and the staging
-       registers keep their values.
+       ``rst_n`` is released. Descriptors, the class table, the staging
+       registers and ``KEY_FIELDS`` keep their values.
    * - ``s_axil_aresetn`` low
      - Every AXI4-Lite ready and valid output falls at once. Accepted accesses
        are dropped without a response, and a descriptor write that has not
        reached the SRAMs is dropped whole. The stream ports go on.
-       Descriptors, the class table and the staging registers keep their
-       values.
+       Descriptors, the class table, the staging registers and ``KEY_FIELDS``
+       keep their values.
+   * - Both low together
+     - As each alone. In addition ``KEY_FIELDS`` takes 0x1F3F while both
+       synchronized resets are asserted, which the integration notes require
+       at power-up.
    * - Release
      - Ready and valid outputs of a domain rise at the third rising edge of
        its clock after its reset input rises, when the logic behind them has
        left reset. A transfer or access that is presented in the first cycle
        after the release is held by its master and accepted once ready rises.
+
+``KEY_FIELDS`` is not cleared by either reset alone, because the flow table
+downstream is not cleared with it and must not see one flow under two keys.
 
 A window that was partly accepted when ``rst_n`` fell is dropped. The port
 aggregator and the flow table share ``rst_n``, so that the aggregator starts

@@ -437,6 +437,74 @@ that the wire change costs. In run 008 of the run records it found no banned
 instance, the wire change cost about 5 ps of setup slack at SS, and one cell was
 resized.
 
+Release 1.1: flow key selection
+-------------------------------
+
+Release 1.1 makes the flow key programmable through ``KEY_FIELDS``
+(Axinite-DECAP interface, section Key selection). Only the key-select database
+has it. The signed-off and kit-update databases of release 1.0 are rebuilt from
+the frozen RTL as before, and at the power-up value 0x1F3F the key-select
+database gives their ``HASH``. The change was made as a netlist edit on the
+kit-update database, with the kit update in force, and not by synthesizing the
+design again. Flat synthesis renames and regroups the CRC trees, so a new
+netlist would change far more of the layout than the 2% of its instances that
+the change may touch. The patched RTL is synthesized only as the reference of
+the equivalence proof.
+
+``KEY_FIELDS`` sits at the AXI4-Lite slave in the north-west corner, as eleven
+scan flops on ``s_axil_aclk`` behind two clock gates, one for each byte lane.
+Each gate's enable includes the reset term, so the register loads 0x1F3F while
+both synchronized resets on ``s_axil_aclk`` are asserted and keeps its value
+through either reset alone. Its write decode and read leg are added beside the
+slave's own, and the read leg also gives the ``ID`` register its new version.
+
+The selection is applied where the key register loads, in the extractor's
+cycle. Each of the 408 key flops that are not constant takes its bit through an
+AND2 with its field's select line, and for an identifier slot the select line is
+decoded from the slot's kind in the same cycle. The key register therefore
+holds the selected fields and the CRC trees read it as before. A second register
+of the 408 bits as they came (``record_fields_q``) feeds the record, so the
+record's fields are unchanged. The two registers are loaded at the same edge
+from the same value of ``KEY_FIELDS``, so a record never mixes two selections.
+
+The plan had masking gates on the trees' inputs instead. At SS with the raised
+wire capacitance, the hash's 64 ends had +24.9 ps of setup slack on the
+kit-update database (place-and-route timer, about 10 ps more pessimistic than
+sign-off), and 87 of the 408 key bits had less than 50 ps, so a gate of 40 to
+60 ps on every tree input would not fit. The key flops' data inputs had 191 ps
+or more. Masking ahead of the key register costs a register more than the plan
+but no gate on the hash paths.
+
+The copies have a clock of their own under the key register's clock gate: one
+root buffer on the gate's output and one leaf buffer beside each of the ten
+leaves of the key flops. Driving the copies from the key flops' leaves, or ten
+more leaf buffers from the gate, delayed the key flops' clock by 19 to 24 ps
+and cost the hash as much. In each scan chain the copies of its key flops stand
+together, in chain order, ahead of its first key flop, and the register follows
+a data flop of the slave in the ``s_axil_aclk`` section of its chain. No lockup
+latch was added.
+
+.. list-table:: Cells of the edit (run 012)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Cells
+   * - Copies of the key fields
+     - 408 scan flops
+   * - Masking gates ahead of the key flops
+     - 408 AND2
+   * - Inverters for record loads behind an odd number of inverters
+     - 395
+   * - ``KEY_FIELDS`` with its write decode, read leg and slot decode
+     - 11 scan flops, 2 clock gates, 118 gates
+   * - Clock buffers of the copies
+     - 11
+   * - Repair: buffers on the select lines and hold buffers
+     - 96
+   * - Repair: cells resized or given another threshold voltage
+     - 23
+
 RTL freeze
 ----------
 

@@ -132,3 +132,25 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 380.16 x 95.04
      - 70,693
+   * - `011 <011-planted-banned-cells.rst>`_
+     - e64c370
+     - 5
+     - kit-update ECO on planted banned cells, three found and replaced, the full adder refused
+     - +1.2 (layout timer)
+     - 0
+     - +5.6 (layout timer)
+     - 0
+     - 0
+     - 380.16 x 95.04
+     - 70,693
+   * - `012 <012-key-select.rst>`_
+     - c229a5f
+     - 5
+     - key-select database by netlist edit, whole sign-off run, SIGNOFF PASS
+     - +2.1
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 380.16 x 95.04
+     - 72,198

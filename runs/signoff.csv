@@ -31,3 +31,20 @@ decap_slice_eco,setup_slack_ns,0.010781
 decap_slice_eco,synth_cells,57290
 decap_slice_eco,timed_endpoints,57902
 decap_slice_eco,wire_length_um,846920
+decap_slice_keys,bench_cycles,12335
+decap_slice_keys,bench_cycles_per_record,3
+decap_slice_keys,bench_latency_cycles,24
+decap_slice_keys,cell_area_um2,9852.19
+decap_slice_keys,cells_changed,1528
+decap_slice_keys,core_area_um2,32136.7
+decap_slice_keys,die_area_um2,36130.4
+decap_slice_keys,excepted_endpoints,18
+decap_slice_keys,exceptions,7
+decap_slice_keys,hold_slack_ns,0.000854
+decap_slice_keys,max_delays_ns,0.909
+decap_slice_keys,period_ns,0.909
+decap_slice_keys,power_mw,71.1165
+decap_slice_keys,setup_slack_ns,0.002065
+decap_slice_keys,synth_cells,59551
+decap_slice_keys,timed_endpoints,59582
+decap_slice_keys,wire_length_um,877673

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Picture of the key-select edit: the cells it added, in colour, over the kit-update placement."""
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -83,6 +84,7 @@ def main():
         handle.write(f"P6 {arguments.width} {height} 255\n".encode())
         handle.write(image.tobytes())
     subprocess.run(["magick", raw, "-colors", "32", "-strip", arguments.png], check=True)
+    os.remove(raw)
     for name, pattern, colour in GROUPS:
         print(f"{colour} {name}: {len(layers[name])}")
     print(f"{REPAIR} repair buffers: {len(repair)}")

@@ -275,6 +275,6 @@ key selection that replaced it gave rows R2 to R13.
    * - R13
      - The budget was counted from an average fan-out.
      - minor
-     - Recounted for the method as built: about 1,450 cells added and 25
-       resized, under the 1,605 of the target.
+     - Recounted for the method as built: 1,505 cells added and 23 resized,
+       1,528 changed instances against the 1,605 of the target.
      - run 012 (changed-instance report and the frozen figures)

@@ -467,13 +467,14 @@ of the 408 bits as they came (``record_fields_q``) feeds the record, so the
 record's fields are unchanged. The two registers are loaded at the same edge
 from the same value of ``KEY_FIELDS``, so a record never mixes two selections.
 
-The plan had masking gates on the trees' inputs instead. At SS with the raised
+Axinite-DECAP architecture (section Release 1.1: programmable flow key, by
+functional ECO) put masking gates on the trees' inputs instead. At SS with the raised
 wire capacitance, the hash's 64 ends had +24.9 ps of setup slack on the
 kit-update database (place-and-route timer, about 10 ps more pessimistic than
 sign-off), and 87 of the 408 key bits had less than 50 ps, so a gate of 40 to
 60 ps on every tree input would not fit. The key flops' data inputs had 191 ps
-or more. Masking ahead of the key register costs a register more than the plan
-but no gate on the hash paths.
+or more. Masking ahead of the key register costs a copy register of 408 flops,
+but it puts no gate on the hash paths.
 
 The copies have a clock of their own under the key register's clock gate: one
 root buffer on the gate's output and one leaf buffer beside each of the ten
@@ -500,8 +501,8 @@ latch was added.
      - 11 scan flops, 2 clock gates, 118 gates
    * - Clock buffers of the copies
      - 11
-   * - Repair: buffers on the select lines and hold buffers
-     - 96
+   * - Repair: buffers on the select lines (36) and hold buffers (116)
+     - 152
    * - Repair: cells resized or given another threshold voltage
      - 23
 

@@ -14,7 +14,8 @@ buffers (magenta) and the repair's buffers (white).
 Slack at the hash's ends
 ------------------------
 
-The plan put a masking gate on every input of the CRC trees. Before the method was fixed, the
+Axinite-DECAP architecture (section Release 1.1) put a masking gate on every input of the CRC
+trees. Before the method was fixed, the
 64 ``HASH`` ends of the two output entries were timed on the kit-update database at SS with
 the raised capacitance (``make keys-hash``, the place-and-route timer)::
 

@@ -133,8 +133,9 @@ ci: function function-keys placed equivalence early checks selftest xcheck scan-
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
-# the patched sources of release 1.1, on their own design description
-function-keys: keys-src
+# the patched sources of release 1.1, on their own design description, whose corners read the
+# kit update's raised extraction rules
+function-keys: keys-src eco-kit
 	signoff run $(KEYS_CONFIG) --only lock,design,bench -j 8 --out build/signoff/function_keys
 
 equivalence: detail
@@ -195,7 +196,10 @@ ECO_CONFIG = signoff/decap_slice_eco.toml
 export ECO_HOOKS := tools/eco_hooks.tcl
 ECO_INPUTS = $(FLOW_DIR)/final/$(TOP).odb flow/eco.tcl scripts/kit_update.py $(ECO_HOOKS) $(FLOW_SETTINGS)
 
-.PHONY: eco eco-views
+.PHONY: eco eco-views eco-kit
+
+eco-kit:
+	python3 scripts/kit_update.py $(FLOW_HOME)/platforms/asap7 $(ECO_DIR)/kit
 
 eco: $(ECO_DIR)/final/$(TOP).gds $(ECO_DIR)/final/$(TOP).png
 eco-views: $(addprefix $(ECO_DIR)/views/,$(VIEW_FILES))

@@ -345,20 +345,23 @@ FINAL_NETLIST = $(FLOW_DIR)/final/$(TOP).v
 
 .PHONY: signoff signoff-frozen signoff-eco signoff-eco-start own-checks own-checks-eco eco-changes
 
+# three whole runs side by side take about 40 GB, so the partial run of the signed-off layout
+# with the kit update's wires follows them
 signoff: routed views eco eco-views keys keys-views
-	$(MAKE) -j 4 signoff-frozen signoff-eco signoff-eco-start signoff-keys
+	$(MAKE) -j 3 signoff-frozen signoff-eco signoff-keys
+	$(MAKE) signoff-eco-start
 	$(MAKE) own-checks
 	$(MAKE) own-checks-eco
 	$(MAKE) own-checks-keys
 
 signoff-frozen:
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full
 
 signoff-eco:
-	signoff run $(ECO_CONFIG) -j 6 --out build/signoff/eco
+	signoff run $(ECO_CONFIG) -j 4 --out build/signoff/eco
 
 signoff-keys:
-	signoff run $(KEYS_CONFIG) -j 6 --out build/signoff/keys
+	signoff run $(KEYS_CONFIG) -j 4 --out build/signoff/keys
 
 # timing of the signed-off layout with the kit update's wires, before the eco's repair; a miss
 # here is what the eco is for, so it is reported and does not stop the run

@@ -154,3 +154,25 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 380.16 x 95.04
      - 72,198
+   * - `013 <013-make-signoff.rst>`_
+     - 028506d
+     - 5
+     - ``make signoff`` from a clean checkout, three databases, SIGNOFF PASS
+     - +15.4 / +10.8 / +2.1
+     - 0
+     - +0.9 / +1.8 / +0.9
+     - 0
+     - 0
+     - 380.16 x 95.04
+     - 70,693 / 72,198
+   * - `014 <014-release.rst>`_
+     - 028506d
+     - 5
+     - ``signoff run --release`` on the three databases, SIGNOFF PASS
+     - +15.4 / +10.8 / +2.1
+     - 0
+     - +0.9 / +1.8 / +0.9
+     - 0
+     - 0
+     - 380.16 x 95.04
+     - 70,693 / 72,198

@@ -3,7 +3,7 @@ set -euo pipefail
 
 netlist=${1:-build/flow/detail/decap_slice.v}
 stages=${2:-build/flow/synth/stages}
-top=decap_slice
+top=${TOP:-decap_slice}
 root=$(pwd -P)
 
 if [ ! -s "$netlist" ]; then
@@ -111,7 +111,11 @@ if [ -n "${EQUIV_REFERENCE:-}" ]; then
   : > "$work/in/ref.v.boxes"
   : > "$work/in/ref.findings"
 else
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [ -n "${RTL_FILES:-}" ]; then
+  read -r -a sources <<< "$RTL_FILES"
+else
+  mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+fi
 if [ ${#sources[@]} -eq 0 ]; then
   echo "FAIL equivalence: design.json lists no RTL files"
   exit 2
@@ -144,7 +148,7 @@ if [ -d "$stages" ]; then
   hints="'in/stages'"
 fi
 sed -e "s|@LIBERTY@|$(IFS=,; echo "${liberty[*]}")|" -e "s|@HINTS@|$hints|" \
-  "$root/tools/equiv.yaml" > "$work/job.yaml"
+  -e "s|@TOP@|$top|" "$root/tools/equiv.yaml" > "$work/job.yaml"
 
 cd "$work"
 status=0

@@ -7,7 +7,12 @@ export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(op
 export MODEL_FILES ?= models/fakeram7_64x256.sv models/fakeram7_128x64.sv
 OPENROAD ?= openroad
 
-FLOW_SETTINGS = flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl
+# a derivative's settings file, named by FLOW_VARIANT, with the kit files that it reads
+FLOW_VARIANT ?=
+export FLOW_VARIANT
+VARIANT_SETTINGS = $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT).tcl $(VARIANT_INPUTS))
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl \
+  $(VARIANT_SETTINGS)
 SYNTH_INPUTS = design.json $(RTL_FILES) $(MODEL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl constraints/func.sdc tools/tools.mk
 FLOORPLAN_INPUTS = $(FLOW_DIR)/synth/$(TOP).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_replace.tcl flow/grid.tcl $(FLOW_SETTINGS)
@@ -123,12 +128,13 @@ $(eval $(call views,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),,$(FLOW_DIR)/views/
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# continuous integration: the function checks, the flow through detailed placement, equivalence of
+# continuous integration: the function checks of the released design, of release 1.1 and of the
+# six-stage derivative (its bench only), the flow through detailed placement, equivalence of
 # its netlist with the RTL, the early sign-off run on its DEF, and the project's own checks
 SIGNOFF_CONFIG = signoff/decap_slice.toml
 PLACED_DEF = $(FLOW_DIR)/detail/$(TOP).def
 
-ci: function function-keys placed equivalence early checks selftest xcheck scan-shift sim-selftest
+ci: function function-keys function-slice6 placed equivalence early checks selftest xcheck scan-shift sim-selftest
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
@@ -160,6 +166,8 @@ SCAN_CHAINS = 16
 SCAN_NETLIST ?= $(FLOW_DIR)/detail/$(TOP).v
 XCHECK_NETLIST ?= $(FLOW_DIR)/synth/$(TOP).v
 XCHECK_RTL ?= $(RTL_FILES)
+SCAN_TB ?= tb/scan_shift_tb.sv
+XCHECK_TB ?= tb/xcheck_tb.sv
 
 .PHONY: scan-shift xcheck xcheck-rtl xcheck-netlist sim-selftest
 
@@ -168,7 +176,7 @@ scan-shift:
 	@mkdir -p $(SIM_DIR)/scan
 	bash scripts/cell_models.sh $(SIM_DIR)/cells
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SIM_DIR)/scan/expected.hex
-	printf '%s\n' "-f $(SIM_DIR)/cells/cells.f" $(MODEL_FILES) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SIM_DIR)/scan/files.f
+	printf '%s\n' "-f $(SIM_DIR)/cells/cells.f" $(MODEL_FILES) $(SCAN_NETLIST) $(SCAN_TB) > $(SIM_DIR)/scan/files.f
 	$(call simulate,$(SIM_DIR)/scan/files.f,scan_shift_tb,+expected=$(SIM_DIR)/scan/expected.hex)
 
 xcheck: xcheck-rtl xcheck-netlist
@@ -176,14 +184,14 @@ xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl:
 	@mkdir -p $(SIM_DIR)/xcheck
 	bash scripts/cell_models.sh $(SIM_DIR)/cells
-	printf '%s\n' "-f $(SIM_DIR)/cells/cells.f" $(MODEL_FILES) $(XCHECK_RTL) tb/xcheck_tb.sv > $(SIM_DIR)/xcheck/rtl.f
+	printf '%s\n' "-f $(SIM_DIR)/cells/cells.f" $(MODEL_FILES) $(XCHECK_RTL) $(XCHECK_TB) > $(SIM_DIR)/xcheck/rtl.f
 	$(call simulate,$(SIM_DIR)/xcheck/rtl.f,xcheck_tb,+view=rtl)
 
 xcheck-netlist:
 	@test -s $(XCHECK_NETLIST) || { echo "FAIL xcheck: $(XCHECK_NETLIST) is missing or empty"; exit 1; }
 	@mkdir -p $(SIM_DIR)/xcheck
 	bash scripts/cell_models.sh $(SIM_DIR)/cells
-	printf '%s\n' "-f $(SIM_DIR)/cells/cells.f" $(MODEL_FILES) $(XCHECK_NETLIST) tb/xcheck_tb.sv > $(SIM_DIR)/xcheck/netlist.f
+	printf '%s\n' "-f $(SIM_DIR)/cells/cells.f" $(MODEL_FILES) $(XCHECK_NETLIST) $(XCHECK_TB) > $(SIM_DIR)/xcheck/netlist.f
 	$(call simulate,$(SIM_DIR)/xcheck/netlist.f,xcheck_tb,+view=netlist)
 
 sim-selftest:
@@ -338,30 +346,43 @@ keys-hash: keys
 keys-changes: keys
 	python3 scripts/eco_changes.py $(ECO_DIR)/final/$(TOP).def $(KEYS_DIR)/final/$(TOP).def --limit 2 --cells-only
 
-# sign-off: both databases rebuilt to GDS, the sign-off command on each, side by side, and the
-# project's own checks on both layouts
+# sign-off: the three released databases and the derivative rebuilt to GDS, the released DEF
+# files compared with their recorded checksums, the sign-off command on each configuration, and
+# the project's own checks on every layout
 FINAL_DEF = $(FLOW_DIR)/final/$(TOP).def
 FINAL_NETLIST = $(FLOW_DIR)/final/$(TOP).v
+MEMORY_LOG = build/signoff/memory.txt
+measure = python3 scripts/peak_memory.py --out $(MEMORY_LOG) --
 
-.PHONY: signoff signoff-frozen signoff-eco signoff-eco-start own-checks own-checks-eco eco-changes
+.PHONY: signoff signoff-frozen signoff-eco signoff-eco-start own-checks own-checks-eco eco-changes \
+  released-defs signoff-slice6 own-checks-slice6
 
-# three whole runs side by side take about 40 GB, so the partial run of the signed-off layout
-# with the kit update's wires follows them
-signoff: routed views eco eco-views keys keys-views
-	$(MAKE) -j 3 signoff-frozen signoff-eco signoff-keys
+# three whole runs side by side take about 40 GB of the machine's 47, so the derivative's run
+# and the partial run of the signed-off layout with the kit update's wires follow them
+signoff: routed views eco eco-views keys keys-views slice6
+	$(MAKE) released-defs
+	@mkdir -p $(dir $(MEMORY_LOG)) && rm -f $(MEMORY_LOG)
+	$(measure) $(MAKE) -j 3 signoff-frozen signoff-eco signoff-keys
+	$(MAKE) signoff-slice6
 	$(MAKE) signoff-eco-start
 	$(MAKE) own-checks
 	$(MAKE) own-checks-eco
 	$(MAKE) own-checks-keys
+	$(MAKE) own-checks-slice6
+	cat $(MEMORY_LOG)
+
+# the DEF files of runs 007, 008 and 012, which the derivative's changes must leave as they are
+released-defs: routed eco keys
+	sha256sum -c signoff/released_defs.sha256
 
 signoff-frozen:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full
+	$(measure) signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full
 
 signoff-eco:
-	signoff run $(ECO_CONFIG) -j 4 --out build/signoff/eco
+	$(measure) signoff run $(ECO_CONFIG) -j 4 --out build/signoff/eco
 
 signoff-keys:
-	signoff run $(KEYS_CONFIG) -j 4 --out build/signoff/keys
+	$(measure) signoff run $(KEYS_CONFIG) -j 4 --out build/signoff/keys
 
 # timing of the signed-off layout with the kit update's wires, before the eco's repair; a miss
 # here is what the eco is for, so it is reported and does not stop the run
@@ -404,3 +425,60 @@ bump-sources: detail
 
 # the kit update's replacement of banned cells, shown on planted copies of the signed-off database
 include flow/banned_trial.mk
+
+# release 1.2: the six-stage derivative, from the patched sources of release 1.1 with its own
+# patches applied after them, in a copy with cases generated at six stages
+SLICE6_DIR ?= build/slice6
+SLICE6_SRC = $(SLICE6_DIR)/src
+SLICE6_CONFIG = signoff/decap_slice6.toml
+SLICE6_PATCHES = slice6/rtl.patch slice6/tb.patch
+SLICE6_CASES = cd $(SLICE6_SRC) && python3 model/gen_cases.py --stages 6 --out tests/cases
+SLICE6_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("slice6/design.json"))["files"]))')
+
+.PHONY: slice6-src function-slice6
+
+slice6-src: $(SLICE6_SRC)/applied
+
+$(SLICE6_SRC)/inputs.sha256: $(KEYS_SOURCES) $(KEYS_PATCHES) $(SLICE6_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(KEYS_SOURCES) $(KEYS_PATCHES) $(SLICE6_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SLICE6_SRC)/applied: $(SLICE6_SRC)/inputs.sha256
+	rm -rf $(SLICE6_SRC)/design.json $(SLICE6_SRC)/rtl $(SLICE6_SRC)/tb $(SLICE6_SRC)/model $(SLICE6_SRC)/models $(SLICE6_SRC)/tests
+	cp -r design.json rtl tb model models tests $(SLICE6_SRC)/
+	for patch in $(KEYS_PATCHES) $(SLICE6_PATCHES); do patch -p1 -s -d $(SLICE6_SRC) < $$patch || exit 1; done
+	$(SLICE6_CASES)
+	touch $@
+
+function-slice6: slice6-src eco-kit
+	signoff run $(SLICE6_CONFIG) --only lock,design,bench -j 8 --out build/signoff/function_slice6
+
+# the derivative's layout: the stage rules above, run on its own top, sources, build folder and
+# settings file
+export KIT_UPDATE_DIR := $(ECO_DIR)/kit
+SLICE6_FLOW = $(MAKE) TOP=decap_slice6 FLOW_DIR=$(SLICE6_DIR)/flow VIEW_DIR=$(SLICE6_DIR)/views \
+  SIM_DIR=$(SLICE6_DIR)/sim FLOW_VARIANT=slice6 RTL_FILES="$(SLICE6_RTL_FILES)" \
+  VARIANT_INPUTS="$(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules"
+
+.PHONY: slice6 slice6-synth slice6-placed slice6-views
+
+slice6-synth: slice6-src eco-kit
+	$(SLICE6_FLOW) synth units
+
+slice6-placed: slice6-src eco-kit
+	$(SLICE6_FLOW) placed
+
+slice6: slice6-src eco-kit
+	$(SLICE6_FLOW) routed
+
+signoff-slice6:
+	$(measure) signoff run $(SLICE6_CONFIG) -j 8 --out build/signoff/slice6
+
+own-checks-slice6: slice6
+	$(SLICE6_FLOW) own-checks SCAN_TB=$(SLICE6_SRC)/tb/scan_shift_tb.sv XCHECK_TB=$(SLICE6_SRC)/tb/xcheck_tb.sv
+
+# feed points of the derivative's own bump map, laid out on its outline by the same rule
+slice6-bumps: slice6-placed
+	python3 scripts/bump_sources.py $(SLICE6_DIR)/flow/detail/decap_slice6.def signoff/bumps6.toml
+.PHONY: slice6-bumps

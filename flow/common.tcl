@@ -164,3 +164,9 @@ proc report_timing {report {parasitics -placement}} {
   puts $file $text
   close $file
 }
+
+# a derivative's own settings and wire values, from the file that the make variable FLOW_VARIANT
+# names
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source flow/$::env(FLOW_VARIANT).tcl
+}

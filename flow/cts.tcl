@@ -17,6 +17,10 @@ proc rise_arrival {pin} {
   get_property $pin arrival_max_rise
 }
 
+proc early_arrival {pin} {
+  get_property $pin arrival_min_rise
+}
+
 # buffers that a clock port reaches through buffers alone, with their input pins and the nets
 # that feed them
 proc free_running_buffers {port_net} {
@@ -40,6 +44,16 @@ proc free_running_buffers {port_net} {
 
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# repair takes out a port buffer that drives a register beside its pin, so a derivative that
+# places registers there names the ports whose buffers stay
+if {[info exists kept_port_buffers]} {
+  foreach port $kept_port_buffers {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
+}
 detailed_placement
 
 # clock trees
@@ -118,6 +132,81 @@ foreach entry $srams {
   puts [format "sram %s on %s, %.1f um away, arrival %.1f ps against %.1f ps at the registers" \
     [$inst getName] [$best getName] $best_distance $best_arrival $target]
   incr sram_index
+}
+
+# clock gates moved up the tree
+# a derivative can name clock gates whose registers the tree clocks well after the mean arrival,
+# such as the stream input register's, where the port budgets' 0 ps of hold counts from the mean.
+# Each gate takes its clock from the free-running net that brings its registers nearest the mean
+# at the fast corner, where hold binds and the wires of a gated branch weigh more than at the slow
+# one. Nets are ranked with each micron of wire counted as for the srams, and the best are
+# measured, with the wire's delay then part of the arrival.
+if {[info exists gates_at_mean]} {
+  estimate_parasitics -placement
+  set registers [all_registers -clock clk -clock_pins]
+  set target [expr {[tcl::mathop::+ {*}[lmap pin $registers { early_arrival $pin }]] / [llength $registers]}]
+  if {[info exists gate_arrival_ratio]} {
+    set target [expr {$target * $gate_arrival_ratio}]
+  }
+  set tree [free_running_buffers [$block findNet clk]]
+  foreach gate_name $gates_at_mean {
+    set gate [$block findInst $gate_name]
+    set clock_pin [$gate findITerm CLK]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set nets [concat [list $gated_net] [lmap entry [free_running_buffers $gated_net] {
+      [[lindex $entry 0] findITerm Y] getNet
+    }]]
+    set sinks {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
+          lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    proc sinks_mean {} {
+      upvar sinks sinks
+      expr {[tcl::mathop::+ {*}[lmap pin $sinks { early_arrival $pin }]] / [llength $sinks]}
+    }
+    set before [sinks_mean]
+    set insertion [expr {$before - [early_arrival [get_pins $gate_name/CLK]]}]
+    lassign [center $clock_pin] pin_x pin_y
+    set ranked {}
+    foreach candidate $tree {
+      set net [[[lindex $candidate 0] findITerm Y] getNet]
+      set distance ""
+      foreach iterm [$net getITerms] {
+        lassign [center $iterm] x y
+        set length [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance eq "" || $length < $distance} {
+          set distance $length
+        }
+      }
+      set arrival [expr {[early_arrival [get_pins [[lindex $candidate 0] getName]/Y]] + $insertion}]
+      lappend ranked [list [expr {abs($arrival - $target) + $sram_wire_weight * $distance}] $net $distance]
+    }
+    set original [$clock_pin getNet]
+    set best $original
+    set best_cost [expr {abs($before - $target)}]
+    set best_arrival $before
+    foreach choice [lrange [lsort -real -index 0 $ranked] 0 [expr {2 * $sram_trials - 1}]] {
+      lassign $choice estimate net distance
+      $clock_pin disconnect
+      $clock_pin connect $net
+      estimate_parasitics -placement
+      set arrival [sinks_mean]
+      set cost [expr {abs($arrival - $target)}]
+      puts [format "gate %s on %s, %.1f um away: registers at %.1f ps" $gate_name [$net getName] $distance $arrival]
+      if {$cost < $best_cost} {
+        lassign [list $net $cost $arrival] best best_cost best_arrival
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    estimate_parasitics -placement
+    puts [format "gate %s on %s: %d registers at %.1f ps, %.1f ps before, against %.1f ps at all registers" \
+      $gate_name [$best getName] [llength $sinks] $best_arrival $before $target]
+  }
 }
 
 # axil_clk balance

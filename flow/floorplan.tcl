@@ -42,6 +42,15 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 set track_x 0.048
 set margin_x [expr {round(($aspect_ratio * $die_height - $core_width) / 2 / $track_x) * $track_x}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+
+# a derivative's outline stays as its first synthesis set it, whatever the rtl adds later
+if {[info exists fixed_outline]} {
+  puts [format "outline by the rule: core %.2f x %.2f um, die %.3f x %.2f um" \
+    $core_width $core_height $die_width $die_height]
+  lassign $fixed_outline die_width die_height core_width core_height
+  set margin_x [expr {($die_width - $core_width) / 2}]
+  set margin_y [expr {($die_height - $core_height) / 2}]
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]

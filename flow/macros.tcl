@@ -59,7 +59,16 @@ set descriptor_height [expr {double([$descriptor_master getHeight]) / $dbu}]
 set descriptor_bottom [expr {$core_top - $descriptor_height}]
 set column_width [expr {($core_right - $east_band - $fifo_right) / ($stages - 1)}]
 set places {}
-if {$column_width - $descriptor_width >= $macro_channel} {
+if {[info exists descriptor_pitch]} {
+  # a derivative's columns can be too narrow for a channel between neighbours, and pairs back to
+  # back put two srams under one bump: the row keeps a whole number of strap pitches between
+  # srams instead, centred on stages 2 and up, so that every sram has the same straps over it
+  set middle [expr {$fifo_right + ($stages / 2.0 - 0.5) * $column_width}]
+  set left [snap [expr {$middle - $descriptor_pitch * ($stages - 2) / 2.0 - $descriptor_width / 2}] $site_width]
+  for {set stage 2} {$stage <= $stages} {incr stage} {
+    lappend places [list [expr {$left + ($stage - 2) * $descriptor_pitch}] R0]
+  }
+} elseif {$column_width - $descriptor_width >= $macro_channel} {
   for {set stage 2} {$stage <= $stages} {incr stage} {
     set center [expr {$fifo_right + ($stage - 1.5) * $column_width}]
     lappend places [list [snap [expr {$center - $descriptor_width / 2}] $site_width] R0]
@@ -74,7 +83,11 @@ if {$column_width - $descriptor_width >= $macro_channel} {
     }
   }
 }
-set places [linsert $places 0 [list [expr {[lindex $places 0 0] - $channel - $descriptor_width}] R0]]
+if {[info exists descriptor_pitch]} {
+  set places [linsert $places 0 [list [expr {[lindex $places 0 0] - $descriptor_pitch}] R0]]
+} else {
+  set places [linsert $places 0 [list [expr {[lindex $places 0 0] - $channel - $descriptor_width}] R0]]
+}
 foreach inst $descriptor_rams place $places {
   lassign $place left orientation
   place_macro -macro_name [$inst getName] -location [list $left $descriptor_bottom] -orientation $orientation

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -10,9 +11,10 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 def read_netlist(path):
     text = open(path).read()
-    body = re.search(r"\bmodule\s+decap_slice\b.*?;(.*?)\bendmodule\b", text, re.S)
+    top = os.environ.get("TOP", "decap_slice")
+    body = re.search(rf"\bmodule\s+{re.escape(top)}\b.*?;(.*?)\bendmodule\b", text, re.S)
     if body is None:
-        sys.exit(f"{path}: no module decap_slice")
+        sys.exit(f"{path}: no module {top}")
     instances = {}
     for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", body.group(1), re.S | re.M):
         master, name, connections = match.groups()

@@ -1,0 +1,35 @@
+include = ["signoff/decap_slice6.limits.toml", "signoff/bumps6.toml", "signoff/decap_slice.common.toml"]
+
+# release 1.2: the six-stage derivative, a new layout on the updated kit; make slice6-src writes
+# the patched sources that the design description names, and make eco-kit the raised extraction
+# rules
+design = "slice6/design.json"
+
+[vars]
+layout = "build/slice6/flow/final/decap_slice6"
+
+[files]
+synth = "build/slice6/flow/synth/decap_slice6.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# the kit's libraries, with the wires of m2 to m5 extracted at 8% more capacitance
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/eco/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/eco/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/eco/kit/rcx_patterns.rules"
+
+# outline fixed at the first synthesis: die 388.80 x 97.20 um, 4:1, from 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37792.0

@@ -188,7 +188,8 @@ stands, so one class can lead to an outer or an inner header.
      - Headers addressed in it
    * - 0
      - Ethernet payload
-     - Outer IPv4, outer IPv6 and the first outer MPLS label (entry stage)
+     - Outer IPv4, outer IPv6 and the first outer MPLS label, after the entry stage or an
+       inner Ethernet header
    * - 1
      - Outer IP payload
      - UDP, GRE, IPv6 extension and fragment headers after an outer IP header
@@ -197,8 +198,8 @@ stands, so one class can lead to an outer or an inner header.
      - VXLAN, GTP-U, ESP
    * - 3
      - Tunnel EtherType
-     - Inner IPv4, inner IPv6, first inner MPLS label and inner Ethernet, after GRE,
-       VXLAN or an inner Ethernet header
+     - Inner IPv4, inner IPv6 and first inner MPLS label after GRE, and inner Ethernet
+       after GRE or VXLAN
    * - 4
      - GTP-U payload
      - GTP-U extension headers and the inner IP header by version
@@ -289,8 +290,8 @@ are zero.
      - As the outer label, with ``NEXT_CTX`` 7
    * - 0x34
      - Inner Ethernet
-     - 0x6400000000E00007
-     - ``FIXED_LEN`` 7, ``NXT_KIND`` 1, ``NXT_PLACE`` 12, ``CLASS0`` 2, ``NEXT_CTX`` 3
+     - 0x0400000000E00007
+     - ``FIXED_LEN`` 7, ``NXT_KIND`` 1, ``NXT_PLACE`` 12, ``CLASS0`` 2, ``NEXT_CTX`` 0
    * - 0x4C
      - GTP-U extension
      - 0x8400000002807FE0
@@ -326,6 +327,15 @@ reason 7.
 VXLAN has no protocol field. The override gives class 4 (inner Ethernet)
 when the I flag is set, and a clear I flag leaves class 0, which is flagged.
 The VNI is captured from bytes 4 to 6.
+
+The inner Ethernet header leads to context 0, so the frame that VXLAN or GRE
+carries is walked as a captured packet is. Its IP headers and labels are outer
+headers, its UDP header is walked, and a tunnel inside it is followed. An
+overlay carries whole frames, GTP-U among them, and a walk that ended at the
+frame's IP header would report a GTP-U tunnel's addresses and ports as the
+flow with reason 0. GTP-U inside VXLAN takes eight stages, so a chain of five
+or six stages flags it with reason 8. An EtherType of 0x6558 in the carried
+frame is flagged with reason 7, as in the captured packet.
 
 GTP-U is 8 bytes long, or 12 when any of E, S and PN is set. With E clear the
 override gives class 13 whatever byte 11 holds. With E set, byte 11 is
@@ -381,21 +391,33 @@ header.
    * - IP, GRE, inner IP
      - 3
      - IP, GRE, IP
-   * - IP, GRE, Ethernet, inner IP
+   * - IP, GRE, Ethernet, IP, TCP or ICMP
      - 4
      - IP, GRE, Ethernet, IP
+   * - IP, GRE, Ethernet, IP, UDP
+     - 5
+     - IP, GRE, Ethernet, IP, UDP
    * - IP, GRE, *n* MPLS labels, inner IP
      - *n* + 3
      - IP, GRE, labels, IP
    * - IP, UDP, GTP-U (0x30 or 0x32), inner IP
      - 4
      - IP, UDP, GTP-U, IP
+   * - Two MPLS labels, IP, UDP, GTP-U (0x30 or 0x32), inner IP
+     - 6
+     - labels, IP, UDP, GTP-U, IP
    * - IP, UDP, GTP-U with one extension header, inner IP
      - 5
      - IP, UDP, GTP-U, extension, IP
-   * - IP, UDP, VXLAN, Ethernet, inner IP
+   * - IP, UDP, VXLAN, Ethernet, IP, TCP or ICMP
      - 5
      - IP, UDP, VXLAN, Ethernet, IP
+   * - IP, UDP, VXLAN, Ethernet, IP, UDP
+     - 6
+     - IP, UDP, VXLAN, Ethernet, IP, UDP
+   * - IP, UDP, VXLAN, Ethernet, IP, UDP, GTP-U (0x30 or 0x32), inner IP
+     - 8
+     - IP, UDP, VXLAN, Ethernet, IP, UDP, GTP-U, IP
    * - IP, UDP, GTP-U with one extension header, inner IPv6 with a hop-by-hop header
      - 6
      - as above, and the hop-by-hop header
@@ -441,9 +463,11 @@ files, one value per line, in hexadecimal.
      - Windows
    * - ``directed``
      - One window for each named case of ordinary traffic, tunnels, fragments, identifier
-       overflow and short windows
+       overflow and short windows, and four stacks of six to eight layers whose reason, depth
+       and transport offset the generator checks at five and at six stages
    * - ``workload``
-     - 3,000 windows of a traffic mix, mostly two-beat, none flagged
+     - 3,000 windows of a traffic mix, mostly two-beat. At five stages its VXLAN windows with
+       inner UDP are flagged with reason 8, and at six stages none is flagged
    * - ``depth``
      - 12 windows for each depth from 0 to ``STAGES`` + 1, one- and two-beat, plain and
        tunnelled where the window has room

@@ -114,7 +114,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      # windows are chosen with the source program, so that a faulty derived program cannot hide its errors
      def fields(self, beats):
          return decode_record(self.record(beats, self.reference))
-@@ -1464,6 +1474,94 @@
+@@ -1494,6 +1504,94 @@
      return cases
  
  
@@ -209,7 +209,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # output
  
  def hex_lines(values, digits):
-@@ -1476,6 +1574,15 @@
+@@ -1506,6 +1604,15 @@
      beats = [beat for _, window in cases.cases for beat in window]
      records = [cases.record(window) for _, window in cases.cases]
      cases.check_reference(records)
@@ -225,7 +225,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      files = {
          "meta.hex": hex_lines([cases.stages, len(writes), len(cases.cases), len(beats)], 8),
          "writes.hex": hex_lines([(address << 32) | data for address, data in writes], 12),
-@@ -1483,6 +1590,8 @@
+@@ -1513,6 +1620,8 @@
          "beats.hex": hex_lines([(beat["tuser"] << 577) | (beat["tlast"] << 576) | (beat["tkeep"] << 512)
                                  | beat["tdata"] for beat in beats], 145),
          "records.hex": hex_lines(records, 128),
@@ -234,7 +234,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          "labels.txt": "".join(label + "\n" for label, _ in cases.cases),
      }
      for name, text in files.items():
-@@ -1560,6 +1669,54 @@
+@@ -1590,6 +1699,54 @@
          chain = fields(make_window(packet), stages)
          expect(f"5g user packet at {stages} stages", (chain["FLAG"], chain["TUPLE"], chain["PORTS"]), (0, 1, 1))
  
@@ -289,7 +289,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      # gre key place and presence
      inner = ipv4(6, tcp(1, 2, bytes(20)))
      keyed = fields(make_window(ethernet(0x0800, ipv4(47, gre(0x0800, inner, True, 0x11223344, 9))), tuser=0))
-@@ -1690,6 +1847,7 @@
+@@ -1720,6 +1877,7 @@
          "random1": lambda: shifted_set(stages),
          "random2": lambda: random_set(stages, 2),
          "malformed": lambda: malformed_set(stages),

@@ -556,6 +556,36 @@ def directed_set(stages):
     add("one-beat-14-ethernet-only", make_window(short, valid_length=14))
     add("one-beat-36-tcp-ports-cut", make_window(short, valid_length=36))
     add("one-beat-1-byte", make_window(short, valid_length=1))
+
+    # stacks that six stages walk and five flag, and gtp-u inside vxlan, each checked at both depths
+    def outcome(beats, depth):
+        record = decode_record(model_record(beats, cases.table, program.stage_descriptors(depth), depth))
+        return record["REASON"], record["DEPTH"], record["L4_OFFSET"]
+
+    user = ipv4(17, udp(50123, 443, b""), "10.45.0.9", "142.250.74.46")
+    backhaul = ethernet(0x8847, mpls([16001, 24002], ipv4(17, udp(2152, 2152, gtpu(0x00C0FFEE, user, 0x32)),
+                                                         "10.200.0.1", "10.200.0.2")), [(0x88A8, 100), (0x8100, 200)])
+    overlay = ethernet(0x8847, mpls([16003], ipv4(17, udp(49200, 4789, vxlan(0x00A1B2, ethernet(
+        0x0800, ipv4(6, tcp(40100, 443, b""), "172.20.1.1", "172.20.1.2"), destination=9))),
+        "10.200.0.1", "10.200.0.3")), [(0x8100, 300)])
+    nested = ethernet(0x0800, ipv4(17, udp(49201, 4789, vxlan(0x00C0DE, ethernet(0x0800, ipv4(
+        17, udp(2152, 2152, gtpu(0x0BADCAFE, user)), "172.21.0.1", "172.21.0.2"), destination=10))),
+        "10.200.0.4", "10.200.0.5"))
+    n3 = gtpu(0x00C0FFEF, user, 0x34, [(0x85, pdu_session_container(9, uplink=True))])
+    seventh = ethernet(0x8847, mpls([16004, 16005], ipv4(17, udp(2152, 2152, n3), "10.200.0.6", "10.200.0.7")))
+    deep = [
+        ("vlan2-mpls2-ipv4-gtpu-0x32-inner-ipv4-udp-98-bytes", backhaul, {5: (8, 5, 50), 6: (0, 6, 90)}),
+        ("vlan1-mpls1-ipv4-vxlan-inner-ipv4-tcp-112-bytes", overlay, {5: (8, 5, 42), 6: (0, 6, 92)}),
+        ("vxlan-inner-ipv4-gtpu-inner-ipv4-udp", nested, {5: (8, 5, 84), 6: (8, 6, 84), 8: (0, 8, 120)}),
+        ("mpls2-ipv4-gtpu-ext-inner-ipv4-udp-seventh-layer", seventh, {5: (8, 5, 42), 6: (8, 6, 42), 7: (0, 7, 86)}),
+    ]
+    for label, packet, wanted in deep:
+        beats = make_window(packet)
+        found = {depth: outcome(beats, depth) for depth in wanted}
+        if found != wanted:
+            raise AssertionError(f"directed window {label}: reason, depth and transport offset by stages "
+                                 f"{found}, expected {wanted}")
+        add(label, beats)
     return cases
 
 
@@ -1710,6 +1740,136 @@ def main():
     if missing:
         print("depth set has no window for: " + ", ".join(missing))
     return 0
+
+
+# the classes set has a program of its own, with disabled entries, a UDP source entry and a shim of
+# odd length, so it is written after the sets of the standard program.
+def with_classes_set(generate_sets):
+    def generate():
+        status = generate_sets()
+        parser = argparse.ArgumentParser(add_help=False)
+        parser.add_argument("--stages", type=int, default=5)
+        parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+        parser.add_argument("--self-test", action="store_true")
+        arguments, _ = parser.parse_known_args()
+        if arguments.self_test:
+            return status
+        stages = arguments.stages
+
+        # no two live entries match one field, so every order of the table gives the same records
+        shim_class = program.SHIM
+        udp_ethertype = 0x0011
+        entries = [
+            (0x0800, [KIND_ETHERTYPE], program.IPV4),
+            (0x86DD, [KIND_ETHERTYPE], program.IPV6),
+            (0x8847, [KIND_ETHERTYPE], program.MPLS),
+            (0x88B5, [KIND_ETHERTYPE], shim_class),
+            (udp_ethertype, [KIND_ETHERTYPE, KIND_IP], program.UDP),
+            (6, [KIND_IP, KIND_IP_INNER], program.NO_MATCH),
+            (4500, [KIND_UDP_DST], program.NO_MATCH),
+            (4500, [KIND_UDP_DST, KIND_UDP_SRC], program.ESP),
+            (4789, [KIND_UDP_DST], program.VXLAN),
+            (2152, [KIND_UDP_DST], program.GTPU),
+            (6081, [KIND_UDP_DST, KIND_UDP_SRC], program.NO_MATCH),
+            (0x6558, [KIND_ETHERTYPE], program.BRIDGED_ETHERNET),
+            (0x85, [KIND_GTPU_EXT], program.GTPU_EXTENSION),
+            (0x00, [KIND_GTPU_EXT], program.IP_BY_VERSION),
+            (0, [KIND_IP, KIND_IP_INNER], program.IPV6_EXTENSION),
+            (0x9100, [KIND_ETHERTYPE], program.NO_MATCH),
+        ]
+
+        # the shim is 4 bytes plus the count in its first byte, with the next EtherType at byte 2
+        memory = program.descriptors()
+        memory[program.address(program.CTX_ETHERNET, shim_class)] = program.descriptor(
+            FIXED_LEN=2, FLAG_PLACE=0, LEN_MASK=0x7F, LEN_MODE=1, NXT_KIND=program.NXT_ETHERTYPE, NXT_PLACE=2,
+            CLASS0=program.CLASS0_FLAG, NEXT_CTX=program.CTX_ETHERNET)
+        memory[program.address(program.CTX_ETHERNET, program.UDP)] = program.UDP_HEADER
+        cases = CaseSet("classes", stages, broadcast_program(stages, program.class_table(entries), memory))
+        body = bytes(range(64))
+
+        def shims(lengths, ethertype, payload):
+            for index, extra in reversed(list(enumerate(lengths))):
+                filler = bytes((0xA1 + 7 * index + place) & 0xFF for place in range(extra))
+                payload = bytes([extra, 0]) + ethertype.to_bytes(2, "big") + filler + payload
+                ethertype = 0x88B5
+            return payload
+
+        def outer_type(lengths, ethertype):
+            return 0x88B5 if lengths else ethertype
+
+        def add(label, packet, wanted):
+            beats = make_window(packet, tuser=len(cases.cases) & 1)
+            record = decode_record(cases.record(beats))
+            found = {name: record[name] for name in wanted}
+            if found != wanted:
+                raise AssertionError(f"classes window {label}: {found}, expected {wanted}")
+            cases.add(label, beats)
+
+        # udp at every stage, with each port pair of the disabled and live entries
+        ports = [
+            ("source-4500", 4500, 33000, "esp"),
+            ("destination-4500-behind-disabled-twin", 33001, 4500, "esp"),
+            ("destination-6081-disabled", 33002, 6081, "end"),
+            ("source-6081-disabled", 6081, 33003, "end"),
+            ("source-4500-destination-6081", 4500, 6081, "esp"),
+            ("source-6081-destination-4500", 6081, 4500, "esp"),
+        ]
+        for stage in range(1, stages + 1):
+            lengths = [(2 * index + stage) % 5 for index in range(stage - 1)]
+            for name, source, destination, outcome in ports:
+                wanted = {"DEPTH": stage, "ESP": 0, "REASON": 0}
+                if outcome == "esp":
+                    wanted = {"DEPTH": stage + 1, "ESP": 1, "REASON": 0} if stage < stages else {
+                        "DEPTH": stage, "ESP": 0, "REASON": decap_model.REASON_DEPTH}
+                payload = body if stage % 2 == 0 else body[:8]
+                segment = udp(source, destination, esp(0x5EC00000 + 16 * stage + len(cases.cases), payload))
+                add(f"shim{stage - 1}-udp-{name}-at-stage-{stage}",
+                    ethernet(outer_type(lengths, udp_ethertype), shims(lengths, udp_ethertype, segment)), wanted)
+            if stage >= 2:
+                inner = ipv4(17, udp(4500, 33004, esp(0x5EC10000 + stage, body)), "10.1.0.1", "10.1.0.2")
+                wanted = {"DEPTH": stage + 1, "ESP": 1} if stage < stages else {
+                    "DEPTH": stage, "REASON": decap_model.REASON_DEPTH}
+                add(f"shim{stage - 2}-ipv4-udp-source-4500-at-stage-{stage}",
+                    ethernet(outer_type(lengths[1:], 0x0800), shims(lengths[1:], 0x0800, inner)), wanted)
+                inner = ipv4(17, udp(33005, 6081, body), "10.1.0.3", "10.1.0.4")
+                add(f"shim{stage - 2}-ipv4-udp-destination-6081-at-stage-{stage}",
+                    ethernet(outer_type(lengths[1:], 0x0800), shims(lengths[1:], 0x0800, inner)),
+                    {"DEPTH": stage, "PORTS": 1, "REASON": 0})
+            inner = ipv4(6, tcp(40000 + stage, 443, body), "10.2.0.1", "10.2.0.2")
+            add(f"shim{stage - 1}-ipv4-tcp-disabled-protocol-at-stage-{stage}",
+                ethernet(outer_type(lengths, 0x0800), shims(lengths, 0x0800, inner)),
+                {"DEPTH": stage, "PORTS": 1, "REASON": 0})
+        add("ethertype-0x9100-disabled", ethernet(0x9100, body), {"REASON": decap_model.REASON_ETHERTYPE})
+        add("shim-ethertype-0x9100-disabled", ethernet(0x88B5, shims([3], 0x9100, body)),
+            {"DEPTH": 0, "REASON": decap_model.REASON_DESCRIPTOR})
+
+        # inner ip headers at odd and even offsets, with the ports at odd and even offsets
+        for offset in (18, 19, 21, 23, 27, 30, 31, 33, 37, 45, 47, 55, 63, 64, 65, 71, 79, 81, 95, 99, 101, 103):
+            tags = [(0x8100, offset)] if offset % 4 == 1 and offset >= 22 else []
+            lengths = [offset - 18 - 4 * len(tags)]
+            if offset % 3 == 0 and lengths[0] >= 9:
+                lengths = [lengths[0] - 5, 1]
+            protocol = 6 if offset % 2 else 17
+            transport = tcp(1000 + offset, 2000 + offset, body) if protocol == 6 else udp(3000 + offset, 53, body)
+            options = 6 if offset in (31, 65) else 5
+            packet = ethernet(0x88B5, shims(lengths, 0x0800, ipv4(protocol, transport, f"192.0.{offset}.1",
+                                                                  f"198.51.{offset}.2", ihl=options)), tags)
+            add(f"ipv4-at-{offset}-ihl-{options}", packet,
+                {"IP_OFFSET": offset, "L4_OFFSET": offset + 4 * options, "PORTS": 1, "REASON": 0})
+        for offset in (18, 19, 23, 29, 35, 43, 51, 57, 63, 67, 71, 77, 83):
+            protocol = 17 if offset % 4 == 3 and offset + 48 <= 128 else 6
+            transport = udp(4000 + offset, 5000 + offset, body) if protocol == 17 else tcp(6000 + offset, 443, body)
+            source = f"2001:db8:{offset:x}::{offset:x}"
+            packet = ethernet(0x88B5, shims([offset - 18], 0x86DD, ipv6(protocol, transport, source, "2001:db8::99")))
+            add(f"ipv6-at-{offset}", packet, {"IP_OFFSET": offset, "IPV6": 1, "PORTS": 1, "REASON": 0})
+
+        records = write_set(cases, os.path.join(arguments.out, "classes"))
+        summary("classes", cases, records)
+        return status
+    return generate
+
+
+main = with_classes_set(main)
 
 
 if __name__ == "__main__":

@@ -144,8 +144,10 @@ GTPU_EXTENSION_HEADER = descriptor(FLAG_PLACE=0, LEN_MASK=0xFF, LEN_MODE=3,
 
 ESP_HEADER = descriptor(FIXED_LEN=2, ID_KIND=ID_SPI, ID_PLACE=0, TERMINAL=TERMINAL_ESP)
 
+# the frame that an overlay carries is walked from the entry context like a captured packet, so
+# a tunnel inside it (GTP-U inside VXLAN) is followed and not taken for the inner flow
 INNER_ETHERNET = descriptor(FIXED_LEN=7, NXT_KIND=NXT_ETHERTYPE, NXT_PLACE=12,
-                            CLASS0=CLASS0_FLAG, NEXT_CTX=CTX_TUNNEL_ETHERTYPE)
+                            CLASS0=CLASS0_FLAG, NEXT_CTX=CTX_ETHERNET)
 
 PROGRAM = {
     (CTX_ETHERNET, IPV4): OUTER_IPV4,

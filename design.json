@@ -40,7 +40,8 @@
       "+test=malformed",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=registers"
+      "+test=registers",
+      "+test=classes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -65,7 +65,8 @@
       "+test=reset_core",
       "+test=reset_axil",
       "+test=registers",
-      "+test=keys"
+      "+test=keys",
+      "+test=classes"
     ]
   },
   "spec": "doc/interface.rst",

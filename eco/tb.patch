@@ -41,7 +41,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
    int seed = 1;
    real period_ns = 0.909;
    real high_ns = 0.454;
-@@ -201,6 +211,20 @@
+@@ -205,6 +215,26 @@
    bit w_hold = 1'b0;
    bit core_b_forbidden = 1'b0;
    event write_accepted_event;
@@ -59,10 +59,32 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
 +  int key_records [0:MAX_KEYS-1];
 +  int key_early_records = 0;
 +  int key_prompt_records = 0;
++
++  // the synchronized resets on s_axil_aclk as the flop after each synchronizer holds them, and
++  // whether both stood at the last edge
++  bit core_axil_sync_reset = 1'b1;
++  bit axil_sync_reset = 1'b1;
++  bit key_default_held = 1'b0;
  
    function automatic int unsigned next_random();
      random_state = random_state ^ (random_state << 13);
-@@ -339,13 +363,14 @@
+@@ -256,6 +286,15 @@
+       axil_after_release = axil_after_release + 1;
+     if (axil_edge && rst_n && core_axil_after_release < 1000000)
+       core_axil_after_release = core_axil_after_release + 1;
++
++    // KEY_FIELDS takes its power-up value at an s_axil_aclk edge where both synchronized resets stand
++    if (axil_edge) begin
++      if (core_axil_sync_reset && axil_sync_reset && !key_default_held)
++        reset_key_model();
++      key_default_held = core_axil_sync_reset && axil_sync_reset;
++      core_axil_sync_reset = !rst_n || core_axil_after_release < release_edges;
++      axil_sync_reset = !s_axil_aresetn || axil_after_release < release_edges;
++    end
+     stream_accepted = s_axis_tvalid && s_axis_tready;
+     if (!checks_on)
+       return;
+@@ -346,13 +385,14 @@
      end
      window = expected_window.pop_front();
      accept = expected_accept.pop_front();
@@ -80,7 +102,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      records_count = records_count + 1;
      if (m_axis_tdata[32])
        flagged_count = flagged_count + 1;
-@@ -356,6 +381,77 @@
+@@ -363,6 +403,77 @@
      last_latency = head_first_valid - accept;
    endtask
  
@@ -158,7 +180,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
    task automatic axil_monitor();
      bit aw_fire;
      bit w_fire;
-@@ -387,14 +483,18 @@
+@@ -405,14 +516,18 @@
        fail("s_axil_bvalid with no accepted write");
      if (b_hold && (!s_axil_bvalid || s_axil_bresp !== b_resp_held))
        fail("write response changed before it was taken");
@@ -178,7 +200,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      end
      b_hold = s_axil_bvalid && !s_axil_bready;
      b_resp_held = s_axil_bresp;
-@@ -428,15 +528,25 @@
+@@ -446,15 +561,25 @@
        if (write_aw_open)
          fail("write address accepted before the previous write response was taken");
        write_aw_open = 1'b1;
@@ -204,7 +226,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
        ->write_accepted_event;
      end
    endtask
-@@ -703,6 +813,35 @@
+@@ -721,6 +846,35 @@
        fail($sformatf("%s at 0x%03h reads 0x%08h, expected 0x%08h", name, address, value, expected));
    endtask
  
@@ -240,7 +262,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
    function automatic string counter_name(input int index);
      case (index)
        0: return "WINDOWS";
-@@ -765,6 +904,24 @@
+@@ -783,6 +937,24 @@
    endtask
  
    // case files
@@ -265,7 +287,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
    task automatic require_file(input string path);
      int handle;
      handle = $fopen(path, "r");
-@@ -777,12 +934,14 @@
+@@ -795,12 +967,14 @@
    task automatic load_cases(input string set_name);
      string folder;
      int beat;
@@ -281,7 +303,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      $readmemh({folder, "meta.hex"}, meta);
      stages = int'(meta[0]);
      write_total = int'(meta[1]);
-@@ -796,6 +955,22 @@
+@@ -814,6 +988,22 @@
      $readmemh({folder, "windows.hex"}, window_beats, 0, window_total - 1);
      $readmemh({folder, "beats.hex"}, beats, 0, beat_total - 1);
      $readmemh({folder, "records.hex"}, records, 0, window_total - 1);
@@ -304,26 +326,15 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
  
      // beat counts and tlast must agree
      beat = 0;
-@@ -817,6 +992,8 @@
-   task automatic assert_core_reset();
-     rst_n = 1'b0;
-     core_after_release = 0;
-+    if (!s_axil_aresetn)
-+      reset_key_model();
-     expected_window.delete();
-     expected_accept.delete();
-     windows_count = 0;
-@@ -841,6 +1018,9 @@
+@@ -860,6 +1050,7 @@
      s_axil_aresetn = 1'b0;
      axil_after_release = 0;
      axil_epoch = axil_epoch + 1;
 +    key_write_open = 1'b0;
-+    if (!rst_n)
-+      reset_key_model();
      write_aw_open = 1'b0;
      write_w_open = 1'b0;
      read_open = 1'b0;
-@@ -1148,9 +1328,12 @@
+@@ -1187,9 +1378,12 @@
      for (int p = 0; p < 3; p++)
        phase_count[p] = 0;
      queue_windows(0, window_total);
@@ -336,7 +347,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
        wait_cycles(30 + random_below(60));
        hold_during_reset = random_below(2) == 0;
  
-@@ -1234,9 +1417,14 @@
+@@ -1273,9 +1467,14 @@
        else if (r % 2 == 0) begin
          if (r == 6)
            write_register(ADDR_CLASS, class_model[0], 4'hF);
@@ -351,10 +362,10 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
        else begin
          write_register(ADDR_CLASS + 12'(4 * (r % 16)), class_model[r % 16], 4'hF);
        end
-@@ -1270,11 +1458,42 @@
-     for (int p = 0; p < 3; p++)
+@@ -1310,11 +1509,42 @@
        if (phase_count[p] < 3)
          fail($sformatf("only %0d core resets at slot phase %0d", phase_count[p], p));
+     test_mode_resets();
 +
 +    // counters since the last reset, then overlapping resets of both domains in mid-traffic
 +    step = "reset_core both";
@@ -391,10 +402,10 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
 +    expect_register(ADDR_KEY_FIELDS, {16'h0, KEY_DEFAULT}, "KEY_FIELDS after both resets");
 +  endtask
 +
-   // s_axil_aresetn alone, at every phase, with accesses pending
-   task automatic test_reset_axil();
-     int stage;
-@@ -1287,13 +1506,29 @@
+   task automatic wait_axil_idle();
+     while (write_aw_open || write_w_open || read_open || s_axil_awvalid || s_axil_wvalid || s_axil_arvalid)
+       @(negedge clk);
+@@ -1394,13 +1624,29 @@
      gap_percent = 20;
      gap_max = 3;
      queue_windows(0, window_total);
@@ -425,7 +436,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
          bready_hold = 1'b1;
          fork
            begin
-@@ -1361,6 +1596,8 @@
+@@ -1468,6 +1714,8 @@
        // an access in the first cycle after the release, reading a value kept through it
        if (kind == 2)
          expect_register(ADDR_DESC_HI, descriptor_model[stage][address][63:32], "DESC_HI");
@@ -434,7 +445,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
        else
          expect_register(ADDR_CLASS + 12'(4 * entry), class_model[entry], "class entry");
        expect_register(ADDR_DESC_LO, staging_lo, "DESC_LO");
-@@ -1369,6 +1606,13 @@
+@@ -1476,6 +1724,13 @@
      step = "reset_axil drain";
      pending_windows.delete();
      wait_drain();
@@ -448,7 +459,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      for (int i = 0; i < 16; i++)
        expect_register(ADDR_CLASS + 12'(4 * i), class_model[i], "class entry");
    endtask
-@@ -1453,7 +1697,7 @@
+@@ -1594,7 +1849,7 @@
      unmapped[0] = 12'h008;
      unmapped[1] = 12'h00C;
      unmapped[2] = 12'h01C;
@@ -457,7 +468,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      unmapped[4] = 12'h03C;
      unmapped[5] = 12'h080;
      unmapped[6] = 12'h0FC;
-@@ -1476,6 +1720,7 @@
+@@ -1617,6 +1872,7 @@
      expect_register(ADDR_ID, {ID_FIXED[31:8], 8'(stages)}, "ID after a write");
      for (int i = 0; i < 16; i++)
        expect_register(ADDR_CLASS + 12'(4 * i), class_model[i], "class entry after unmapped writes");
@@ -465,7 +476,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      check_counters();
  
      // byte strobes on the staging registers
-@@ -1487,6 +1732,34 @@
+@@ -1628,6 +1884,34 @@
      write_register(ADDR_DESC_HI, 32'h0102_0304, 4'b1010);
      expect_register(ADDR_DESC_HI, 32'h0165_0321, "DESC_HI after a partial write");
  
@@ -497,10 +508,10 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
 +    if (key_model !== 32'h0000_1F1A)
 +      fail($sformatf("KEY_FIELDS model holds 0x%08h after the strobe writes", key_model));
 +
-     // byte strobes and reserved bits on a class entry, then its own value again
-     entry = random_below(16);
-     old_value = class_model[entry];
-@@ -1575,6 +1848,7 @@
+     // byte strobes and reserved bits on every class entry, then its own value again
+     for (entry = 0; entry < 16; entry++) begin
+       old_value = class_model[entry];
+@@ -1723,6 +2007,7 @@
        write_register(ADDR_DESC_WRITE, {20'h0, 4'h1, 1'b0, 7'(a)}, 4'h0);
      end
      step = "registers traffic after stage 0";
@@ -508,7 +519,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      run_traffic_with_reads();
  
      // poison every stage one at a time, then restore all of them with bit 15
-@@ -1596,13 +1870,90 @@
+@@ -1744,9 +2029,188 @@
      if (equal_count == 0)
        fail("the program has no descriptor that is equal in every stage, so broadcast is untested");
      step = "registers traffic after broadcast";
@@ -587,9 +598,117 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
 +    wait_drain();
 +    $display("keys: %0d records, %0d with a KEY_FIELDS setting not yet in force (%0d with the output held), %0d within 3 cycles after a response",
 +             records_total, key_early_records, key_early_records - early, key_prompt_records);
++    close_resets();
 +  endtask
 +
-   // main sequence
++  task automatic quarter_after(input int edges);
++    if (edges > 0) begin
++      repeat (edges) @(posedge clk);
++      #(period_ns * 0.25);
++    end
++  endtask
++
++  // one reset released within a few cycles of the other's assertion, in both orders and at both phases
++  // of s_axil_aclk, with a setting other than the power-up value in force
++  task automatic close_resets();
++    bit core_first;
++    bit aclk_phase;
++    int spacing;
++    int taken;
++    int kept;
++    logic [15:0] setting;
++    logic [31:0] value;
++    string order;
++    string outcomes [0:1][0:1];
++    ready_low_percent = 10;
++    gap_percent = 30;
++    gap_max = 4;
++    beat_gap_percent = 0;
++    taken = 0;
++    kept = 0;
++    outcomes = '{'{"", ""}, '{"", ""}};
++    for (int t = 0; t < 68; t++) begin
++      core_first = t % 2 == 0;
++      spacing = t / 2 % 17 - 8;
++      aclk_phase = 1'(t / 34);
++      order = core_first ? "rst_n" : "s_axil_aresetn";
++      step = $sformatf("keys close resets %0d, %s first, released %0d cycles after the other falls", t, order,
++                       spacing);
++      if (key_model[15:0] == KEY_DEFAULT)
++        write_key_fields(other_setting());
++      setting = key_model[15:0];
++      queue_windows(random_below(window_total), 10);
++      wait_cycles(5 + random_below(20));
++      wait_axil_idle();
++
++      // every change at a quarter period after a rising edge of clk, so that spacings are whole cycles
++      do
++        @(posedge clk);
++      while (s_axil_aclk != aclk_phase);
++      #(period_ns * 0.25);
++      if (core_first)
++        assert_core_reset();
++      else
++        assert_axil_reset();
++      quarter_after(2 + 2 * random_below(2));
++      if (spacing < 0) begin
++        if (core_first)
++          release_core_reset();
++        else
++          release_axil_reset();
++        quarter_after(-spacing);
++      end
++      if (core_first)
++        assert_axil_reset();
++      else
++        assert_core_reset();
++      if (spacing >= 0) begin
++        quarter_after(spacing);
++        if (core_first)
++          release_core_reset();
++        else
++          release_axil_reset();
++      end
++      quarter_after(3 + random_below(3));
++      if (core_first)
++        release_axil_reset();
++      else
++        release_core_reset();
++
++      // the read is accepted after the last edge at which both synchronized resets can stand, so the
++      // expected value is taken once it completes
++      read_register(ADDR_KEY_FIELDS, value);
++      if (value !== key_model)
++        fail($sformatf("KEY_FIELDS reads 0x%08h after resets close together, expected 0x%08h", value, key_model));
++
++      // overlapping inputs always restore the power-up value, and a gap of three s_axil_aclk cycles never
++      if (spacing >= 0 && key_model[15:0] != KEY_DEFAULT)
++        fail("the reset model kept KEY_FIELDS through overlapping resets");
++      if (spacing <= -6 && key_model[15:0] != setting)
++        fail("the reset model restored KEY_FIELDS after resets three s_axil_aclk cycles apart");
++      if (key_model[15:0] == setting) begin
++        kept++;
++        outcomes[t / 34][t % 2] = {outcomes[t / 34][t % 2], "k"};
++      end
++      else begin
++        taken++;
++        outcomes[t / 34][t % 2] = {outcomes[t / 34][t % 2], "P"};
++      end
++      wait_drain();
++    end
++    $display("keys close resets: KEY_FIELDS took 0x%04h in %0d trials (P) and kept its setting in %0d (k)", KEY_DEFAULT,
++             taken, kept);
++    for (int p = 0; p < 2; p++)
++      $display("  spacing -8 to 8, first release after a rising edge of clk %s one of s_axil_aclk: rst_n first %s, s_axil_aresetn first %s",
++               (p == 0) ? "without" : "with", outcomes[p][0], outcomes[p][1]);
++    if (taken == 0 || kept == 0)
++      fail("resets close together never straddle the point where KEY_FIELDS takes its power-up value");
++  endtask
++
+   // every rotation of the class table gives the records of the set, because no two of its live entries
+   // match one field and an entry of class 0 never matches
+   task automatic test_classes();
+@@ -1790,6 +2254,9 @@
    initial begin
      for (int i = 0; i < 16; i++)
        class_model[i] = '0;
@@ -599,7 +718,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      for (int s = 1; s <= MAX_STAGES; s++)
        for (int a = 0; a < 128; a++) begin
          descriptor_model[s][a] = '0;
-@@ -1616,6 +1967,8 @@
+@@ -1803,6 +2270,8 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -608,28 +727,28 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
      for (int i = 0; i < test_name.len(); i++)
        random_state = random_state * 31 + 32'(test_name[i]);
-@@ -1632,6 +1985,7 @@
+@@ -1819,6 +2288,7 @@
        "reset_core": load_cases("workload");
        "reset_axil": load_cases("workload");
        "registers": load_cases("directed");
 +      "keys": load_cases("keys");
+       "classes": load_cases("classes");
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-     edge_limit = 20000 + 12 * window_total + 12 * write_total;
-@@ -1639,6 +1993,8 @@
+@@ -1827,6 +2297,8 @@
        edge_limit = edge_limit + 40 * window_total;
      if (test_name == "registers")
        edge_limit = edge_limit + 30000;
 +    if (test_name == "keys")
-+      edge_limit = edge_limit + 12 * (key_count + 8) * window_total;
- 
-     fork
-       stream_driver();
-@@ -1676,6 +2032,7 @@
++      edge_limit = edge_limit + 12 * (key_count + 8) * window_total + 68 * 300;
+     if (test_name == "bursts")
+       edge_limit = edge_limit + 8000;
+     if (test_name == "classes")
+@@ -1868,6 +2340,7 @@
        "reset_core": test_reset_core();
        "reset_axil": test_reset_axil();
        "registers": test_registers();
 +      "keys": test_keys();
+       "classes": test_classes();
        default: ;
      endcase
- 

@@ -137,7 +137,11 @@ module decap_slice_tb;
   int edge_count = 0;
   int core_after_release = 0;
   int axil_after_release = 0;
+  int core_axil_after_release = 0;
   int core_release_edge = 0;
+
+  // edges from a reset input's rise to the one at which its readies rise, fewer with test_mode
+  int release_edges = 3;
 
   // stream state
   int pending_windows [$];
@@ -250,6 +254,8 @@ module decap_slice_tb;
       core_after_release = core_after_release + 1;
     if (axil_edge && s_axil_aresetn && axil_after_release < 1000000)
       axil_after_release = axil_after_release + 1;
+    if (axil_edge && rst_n && core_axil_after_release < 1000000)
+      core_axil_after_release = core_axil_after_release + 1;
     stream_accepted = s_axis_tvalid && s_axis_tready;
     if (!checks_on)
       return;
@@ -282,10 +288,11 @@ module decap_slice_tb;
     s_fire = s_axis_tvalid && s_axis_tready;
     m_fire = m_axis_tvalid && m_axis_tready;
 
-    if (rst_n && core_after_release <= 3 && (s_axis_tready || m_axis_tvalid))
-      fail($sformatf("s_axis_tready or m_axis_tvalid high at edge %0d after rst_n rose, before the third", core_after_release));
-    if (rst_n && core_after_release == 4 && !s_axis_tready)
-      fail("s_axis_tready did not rise at the third edge after rst_n rose");
+    if (rst_n && core_after_release <= release_edges && (s_axis_tready || m_axis_tvalid))
+      fail($sformatf("s_axis_tready or m_axis_tvalid high at edge %0d after rst_n rose, before it rises at edge %0d",
+                     core_after_release, release_edges));
+    if (rst_n && core_after_release == release_edges + 1 && !s_axis_tready)
+      fail($sformatf("s_axis_tready did not rise at edge %0d after rst_n rose", release_edges));
 
     if (s_axis_tvalid && !s_axis_tready)
       tready_low_run = tready_low_run + 1;
@@ -362,6 +369,7 @@ module decap_slice_tb;
     bit b_fire;
     bit ar_fire;
     bit r_fire;
+    int ready_age;
     aw_fire = s_axil_awvalid && s_axil_awready;
     w_fire = s_axil_wvalid && s_axil_wready;
     b_fire = s_axil_bvalid && s_axil_bready;
@@ -377,10 +385,20 @@ module decap_slice_tb;
     if (aw_fire || w_fire || b_fire || ar_fire || r_fire)
       progress_edge = edge_count;
 
-    if (axil_after_release <= 3 &&
+    if (axil_after_release <= release_edges &&
         (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
-      fail($sformatf("AXI4-Lite ready or valid high at edge %0d after s_axil_aresetn rose, before the third",
-                     axil_after_release));
+      fail($sformatf("AXI4-Lite ready or valid high at edge %0d after s_axil_aresetn rose, before it rises at edge %0d",
+                     axil_after_release, release_edges));
+
+    // the readies follow the later of the two resets, and an idle slave raises all three together
+    ready_age = (axil_after_release < core_axil_after_release) ? axil_after_release : core_axil_after_release;
+    if (rst_n && ready_age <= release_edges && (s_axil_awready || s_axil_wready || s_axil_arready))
+      fail($sformatf("AXI4-Lite ready high at edge %0d after both resets rose, before it rises at edge %0d",
+                     ready_age, release_edges));
+    if (rst_n && ready_age == release_edges + 1 && !write_aw_open && !write_w_open && !read_open &&
+        !s_axil_bvalid && !s_axil_rvalid && !(s_axil_awready && s_axil_wready && s_axil_arready))
+      fail($sformatf("AXI4-Lite readies of an idle slave did not rise at edge %0d after both resets rose",
+                     release_edges));
 
     // write response
     if (s_axil_bvalid && !(write_aw_open && write_w_open))
@@ -817,6 +835,7 @@ module decap_slice_tb;
   task automatic assert_core_reset();
     rst_n = 1'b0;
     core_after_release = 0;
+    core_axil_after_release = 0;
     expected_window.delete();
     expected_accept.delete();
     windows_count = 0;
@@ -1056,12 +1075,32 @@ module decap_slice_tb;
   endtask
 
   task automatic test_bursts();
+    int taken;
     step = "bursts one-beat";
     ready_low_percent = 0;
     gap_percent = 0;
     burst_phase(1);
     step = "bursts two-beat";
     burst_phase(2);
+
+    // STALLS past 4096, with a record taken every 1500 cycles to keep the watchdogs quiet
+    step = "bursts long stall";
+    queue_windows(0, 8);
+    m_hold_low = 1'b1;
+    while (!m_axis_tvalid)
+      @(negedge clk);
+    while (stalls_count < 5000) begin
+      wait_cycles(1500);
+      check_counter(3);
+      taken = records_total;
+      m_hold_low = 1'b0;
+      while (records_total == taken)
+        @(negedge clk);
+      m_hold_low = 1'b1;
+    end
+    check_counters();
+    m_hold_low = 1'b0;
+    wait_drain();
   endtask
 
   bit traffic_done = 1'b0;
@@ -1270,9 +1309,77 @@ module decap_slice_tb;
     for (int p = 0; p < 3; p++)
       if (phase_count[p] < 3)
         fail($sformatf("only %0d core resets at slot phase %0d", phase_count[p], p));
+    test_mode_resets();
     step = "reset_core drain";
     pending_windows.delete();
     wait_drain();
+  endtask
+
+  task automatic wait_axil_idle();
+    while (write_aw_open || write_w_open || read_open || s_axil_awvalid || s_axil_wvalid || s_axil_arvalid)
+      @(negedge clk);
+  endtask
+
+  // test_mode bypasses both synchronizers, so the readies of a domain rise at the first edge of its clock
+  // after its reset input rises
+  task automatic test_mode_resets();
+    int hold;
+    step = "reset_core test mode";
+    wait_axil_idle();
+    after_edge(0.25);
+    assert_core_reset();
+    assert_axil_reset();
+    repeat (2) @(posedge clk);
+    test_mode = 1'b1;
+    release_edges = 1;
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.3);
+    release_axil_reset();
+    release_core_reset();
+    check_counters();
+
+    // each reset alone in mid-traffic, released at both phases of s_axil_aclk, and an access in the
+    // first cycle after it. Each reset spans an edge of its own clock, because without the synchronizer
+    // nothing else takes it in.
+    for (int r = 0; r < 8; r++) begin
+      step = $sformatf("reset_core test mode %0d", r);
+      wait_cycles(20 + random_below(40));
+      wait_axil_idle();
+      do
+        @(posedge clk);
+      while (s_axil_aclk != 1'((r / 2) % 2));
+      #(period_ns * 0.25);
+      hold = 2 + random_below(3);
+      if (r % 2 == 0) begin
+        assert_core_reset();
+        repeat (hold) @(posedge clk);
+        #(period_ns * 0.3);
+        release_core_reset();
+        check_counter(random_below(4));
+      end
+      else begin
+        assert_axil_reset();
+        repeat (hold) @(posedge clk);
+        #(period_ns * 0.3);
+        release_axil_reset();
+        expect_register(ADDR_ID, {ID_FIXED[31:8], 8'(stages)}, "ID in test mode");
+      end
+    end
+
+    // back to the synchronizers, with both domains in reset while test_mode changes
+    step = "reset_core test mode end";
+    wait_axil_idle();
+    after_edge(0.25);
+    assert_core_reset();
+    assert_axil_reset();
+    repeat (2) @(posedge clk);
+    test_mode = 1'b0;
+    release_edges = 3;
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.3);
+    release_core_reset();
+    release_axil_reset();
+    check_counters();
   endtask
 
   // s_axil_aresetn alone, at every phase, with accesses pending
@@ -1403,6 +1510,40 @@ module decap_slice_tb;
       @(negedge clk);
   endtask
 
+  // a read accepted at or before the edge that completes the write returns the old value, and one
+  // accepted after it the new value
+  task automatic read_around_write(input int entry, input int order, input int read_delay);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit done_write;
+    bit done_read;
+    old_value = class_model[entry];
+    new_value = ~old_value & CLASS_MASK;
+    fork
+      begin
+        for (int step_count = read_delay; step_count < 0; step_count++)
+          axil_step();
+        axil_write(ADDR_CLASS + 12'(4 * entry), new_value, 4'hF, order, 0, done_write);
+      end
+      begin
+        for (int step_count = 0; step_count < read_delay; step_count++)
+          axil_step();
+        axil_read(ADDR_CLASS + 12'(4 * entry), 0, value, done_read);
+      end
+    join
+    if (!done_write || !done_read)
+      fail("read and write of one class entry did not complete");
+    model_write(ADDR_CLASS + 12'(4 * entry), new_value, 4'hF);
+    if (read_accept_edge <= write_accept_edge && value !== old_value)
+      fail($sformatf("class entry %0d read at edge %0d gives 0x%08h, expected the old 0x%08h until the write at edge %0d",
+                     entry, read_accept_edge, value, old_value, write_accept_edge));
+    if (read_accept_edge > write_accept_edge && value !== new_value)
+      fail($sformatf("class entry %0d read at edge %0d gives 0x%08h, expected the new 0x%08h after the write at edge %0d",
+                     entry, read_accept_edge, value, new_value, write_accept_edge));
+    write_register(ADDR_CLASS + 12'(4 * entry), old_value, 4'hF);
+  endtask
+
   task automatic run_traffic_with_reads();
     traffic_done = 1'b0;
     traffic_running = 1'b1;
@@ -1487,19 +1628,21 @@ module decap_slice_tb;
     write_register(ADDR_DESC_HI, 32'h0102_0304, 4'b1010);
     expect_register(ADDR_DESC_HI, 32'h0165_0321, "DESC_HI after a partial write");
 
-    // byte strobes and reserved bits on a class entry, then its own value again
-    entry = random_below(16);
-    old_value = class_model[entry];
-    write_register(ADDR_CLASS + 12'(4 * entry), 32'hFFFF_FFFF, 4'hF);
-    expect_register(ADDR_CLASS + 12'(4 * entry), CLASS_MASK, "class entry written with ones");
-    write_register(ADDR_CLASS + 12'(4 * entry), 32'h5A5A_A5A5, 4'b0110);
-    expect_register(ADDR_CLASS + 12'(4 * entry), 32'h0F1A_A5FF & CLASS_MASK, "class entry after a partial write");
-    write_register(ADDR_CLASS + 12'(4 * entry), 32'h0, 4'b0000);
-    expect_register(ADDR_CLASS + 12'(4 * entry), 32'h0F1A_A5FF & CLASS_MASK, "class entry after a write with no strobe");
-    write_register(ADDR_CLASS + 12'(4 * entry), 32'hFFFF_FFFF, 4'hF);
-    write_register(ADDR_CLASS + 12'(4 * entry), 32'h0, 4'hF);
-    write_register(ADDR_CLASS + 12'(4 * entry), old_value, 4'hF);
-    expect_register(ADDR_CLASS + 12'(4 * entry), old_value, "class entry restored");
+    // byte strobes and reserved bits on every class entry, then its own value again
+    for (entry = 0; entry < 16; entry++) begin
+      old_value = class_model[entry];
+      write_register(ADDR_CLASS + 12'(4 * entry), 32'hFFFF_FFFF, 4'hF);
+      expect_register(ADDR_CLASS + 12'(4 * entry), CLASS_MASK, "class entry written with ones");
+      write_register(ADDR_CLASS + 12'(4 * entry), 32'h5A5A_A5A5, 4'b0110);
+      expect_register(ADDR_CLASS + 12'(4 * entry), 32'h0F1A_A5FF & CLASS_MASK, "class entry after a partial write");
+      write_register(ADDR_CLASS + 12'(4 * entry), 32'h0, 4'b0000);
+      expect_register(ADDR_CLASS + 12'(4 * entry), 32'h0F1A_A5FF & CLASS_MASK, "class entry after a write with no strobe");
+      write_register(ADDR_CLASS + 12'(4 * entry), 32'h0, 4'hF);
+      write_register(ADDR_CLASS + 12'(4 * entry), 32'hFFFF_FFFF, 4'b1001);
+      expect_register(ADDR_CLASS + 12'(4 * entry), 32'h0F00_00FF, "class entry after a write of bytes 3 and 0");
+      write_register(ADDR_CLASS + 12'(4 * entry), old_value, 4'hF);
+      expect_register(ADDR_CLASS + 12'(4 * entry), old_value, "class entry restored");
+    end
 
     // a read in the same cycle as a write to the same entry returns the old value
     step = "registers read during write";
@@ -1519,6 +1662,11 @@ module decap_slice_tb;
       fail($sformatf("class entry read after its write gives 0x%08h, expected 0x%08h", value, new_value));
     expect_register(ADDR_CLASS + 12'(4 * entry), new_value, "class entry after the write");
     write_register(ADDR_CLASS + 12'(4 * entry), old_value, 4'hF);
+
+    // reads at every edge around a class write, with address and data in each order
+    step = "registers read around write";
+    for (int trial = 0; trial < 36; trial++)
+      read_around_write(trial % 16, trial % 3, trial / 3 % 6 - 2);
 
     // a second write waits for the first response
     step = "registers one write at a time";
@@ -1599,6 +1747,45 @@ module decap_slice_tb;
     run_traffic_with_reads();
   endtask
 
+  // every rotation of the class table gives the records of the set, because no two of its live entries
+  // match one field and an entry of class 0 never matches
+  task automatic test_classes();
+    logic [31:0] written [0:15];
+    int source;
+    step = "classes";
+    ready_low_percent = 10;
+    gap_percent = 20;
+    gap_max = 3;
+    beat_gap_percent = 10;
+    for (int i = 0; i < 16; i++)
+      written[i] = class_model[i];
+    for (int i = 0; i < 16; i++)
+      for (int j = i + 1; j < 16; j++)
+        if (written[i][27:24] != 0 && written[j][27:24] != 0 && written[i][15:0] == written[j][15:0] &&
+            (written[i][21:16] & written[j][21:16]) != 0)
+          fail($sformatf("class entries %0d and %0d match one field, so the order of the table matters", i, j));
+
+    for (int rotation = 0; rotation < 16; rotation++) begin
+      step = $sformatf("classes rotation %0d", rotation);
+      for (int i = 0; i < 16; i++) begin
+        source = (i + 16 - rotation) % 16;
+        if (class_model[i] != written[source]) begin
+          write_register(ADDR_CLASS + 12'(4 * i), written[source], 4'hF);
+          expect_register(ADDR_CLASS + 12'(4 * i), written[source], "class entry after the rotation");
+        end
+      end
+      queue_windows(0, window_total);
+      wait_drain();
+    end
+
+    step = "classes restore";
+    for (int i = 0; i < 16; i++)
+      if (class_model[i] != written[i])
+        write_register(ADDR_CLASS + 12'(4 * i), written[i], 4'hF);
+    queue_windows(0, window_total);
+    wait_drain();
+  endtask
+
   // main sequence
   initial begin
     for (int i = 0; i < 16; i++)
@@ -1632,6 +1819,7 @@ module decap_slice_tb;
       "reset_core": load_cases("workload");
       "reset_axil": load_cases("workload");
       "registers": load_cases("directed");
+      "classes": load_cases("classes");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     edge_limit = 20000 + 12 * window_total + 12 * write_total;
@@ -1639,6 +1827,10 @@ module decap_slice_tb;
       edge_limit = edge_limit + 40 * window_total;
     if (test_name == "registers")
       edge_limit = edge_limit + 30000;
+    if (test_name == "bursts")
+      edge_limit = edge_limit + 8000;
+    if (test_name == "classes")
+      edge_limit = edge_limit + 16 * (12 * window_total + 400);
 
     fork
       stream_driver();
@@ -1676,6 +1868,7 @@ module decap_slice_tb;
       "reset_core": test_reset_core();
       "reset_axil": test_reset_axil();
       "registers": test_registers();
+      "classes": test_classes();
       default: ;
     endcase
 

@@ -115,7 +115,7 @@ each case.
      - serious
      - The class-0 action stands in the current header's descriptor and is
        applied by the stage that finds class 0.
-     - directed (5G packet with an extension header, VXLAN with inner UDP)
+     - directed (5G packet with an extension header, VXLAN with inner TCP)
    * - 14
      - A later IP fragment has payload bytes read as ports.
      - serious
@@ -278,3 +278,92 @@ key selection that replaced it gave rows R2 to R13.
      - Recounted for the method as built: 1,505 cells added and 23 resized,
        1,528 changed instances against the 1,605 of the target.
      - run 012 (changed-instance report and the frozen figures)
+
+Release 1.2
+-----------
+
+The six-stage derivative ``decap_slice6`` was reviewed in the same way before
+its first synthesis, which gave rows D1 to D9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A 4:1 core with release 1.0's west and east margins gives a die of
+       4.09:1, and the outline had no goal although the RTL is frozen.
+     - serious
+     - The die is 4:1, the core height a whole number of 2.16 um steps, and
+       the margins take up the rounding. The outline (388.80 x 97.20 um) is a
+       goal of the derivative's configuration from its first synthesis on.
+     - the floorplan check's outline item and the die goal of the whole
+       sign-off run (run 015)
+   * - D2
+     - The record-ready path to ``u_control.flagged_count`` and the class
+       table's match into the next walk register grow with the die and the
+       raised capacitance.
+     - serious
+     - Both paths were read at the first placement. The record-ready path had
+       +101.0 ps and kept the counters' timing. The class match missed, so
+       stages 4 to 6 match against a copy of the table loaded by the same
+       writes.
+     - both paths at placement and at sign-off (run 015)
+   * - D3
+     - A hold repair in both modes costs setup, and the stream input
+       registers behind their clock gate are clocked well after the port
+       budgets' reference.
+     - serious
+     - The clock-tree step moves that gate's clock to the net that brings its
+       registers nearest the reference for hold, and the repair keeps its
+       margin.
+     - hold per mode at FF and the hold buffers on the stream inputs (run 015)
+   * - D4
+     - Derivative changes in ``rtl/``, ``eco/`` or the common flow would
+       change the released databases.
+     - serious
+     - The derivative's patches are applied after those of ``eco/`` to a copy,
+       and its flow settings sit in ``flow/slice6.tcl``, named by
+       ``FLOW_VARIANT``.
+     - ``make released-defs`` in ``make signoff`` (checksums of the DEF files
+       of runs 007, 008 and 012)
+   * - D5
+     - The testbenches and the scan chain script would judge or look for
+       ``decap_slice`` at five stages.
+     - serious
+     - Every testbench instantiates ``decap_slice6``, the cases are generated
+       at six stages, and the own scripts take the top's name.
+     - the derivative's bench (``ID`` bits 7:0, latency 25 to 28 cycles, six
+       headers walked and a seventh flagged), its scan shift and four-state
+       checks
+   * - D6
+     - GTP-U inside VXLAN gave the GTP-U tunnel's addresses and ports as the
+       flow with reason 0 at five and at six stages.
+     - serious
+     - The frame that an overlay carries is walked from context 0, so a tunnel
+       inside it is followed. GTP-U inside VXLAN needs eight stages and is
+       flagged with reason 8 at five and six.
+     - directed windows of both six-stage stacks and of GTP-U inside VXLAN at
+       five and six stages
+   * - D7
+     - CI and ``make signoff`` had no budget for a second full-size design.
+     - serious
+     - CI runs the derivative's bench only. ``make signoff`` runs the three
+       released configurations side by side and the derivative's after them.
+     - CI time and ``make signoff``'s time and peak memory (run 015)
+   * - D8
+     - Six stage columns leave about 28 um each, and descriptor macros back to
+       back in pairs caused the drop of run 005.
+     - minor
+     - The descriptor macros stand at a pitch of three strap pitches (32.4 um),
+       each with a channel of its own.
+     - drop per rail with ten macros (run 015)
+   * - D9
+     - The size check allowed 1.5 times the cell setting.
+     - minor
+     - The derivative's locked limits set the size ratio to 1.0.
+     - the size item of the whole sign-off run (run 015)

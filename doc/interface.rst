@@ -5,6 +5,12 @@ This document defines what is seen at the ports and registers of ``decap_slice``
 It is written so that a testbench and a reference model can be built from it
 alone. Internal structure is described in the specification.
 
+The six-stage derivative ``decap_slice6`` (release 1.2) has the same ports,
+registers and timing as ``decap_slice`` with the key selection of release 1.1.
+Its ``STAGES`` is 6, so ``ID`` bits 7:0 read 6, a walk takes up to six headers
+after the entry stage, and latency is 25 to 28 cycles. The counters count in
+the same cycles as in ``decap_slice``.
+
 Ports
 -----
 
@@ -393,6 +399,32 @@ that ended with protocol 0, 43, 44 or 60 (an IPv6 extension header that no
 stage walked) is flagged with reason 10. The extractor flags only walks that
 are not flagged yet, so the first reason stands.
 
+The program decides which IP header is the inner one. With the standard
+program (Axinite-DECAP standard program, section Contexts), the IP header after
+GTP-U, after GRE and after MPLS labels carried by GRE is the inner header, and
+the walk ends there unless an IPv6 extension header follows. The frame carried
+by VXLAN, or by GRE with protocol type 0x6558, is walked from its Ethernet
+header as a captured packet is. A UDP header in that frame is therefore walked,
+and a tunnel inside it is followed. GTP-U inside VXLAN (IPv4, UDP, VXLAN,
+Ethernet, IPv4, UDP, GTP-U, IPv4) needs eight stages. With five or six stages
+its walk ends with reason 8, and the record carries the addresses and UDP ports
+(2152) of the GTP-U tunnel, as every walk flagged with reason 8 carries those
+of its last IP header. GTP-U carried by GRE with an IPv4 or IPv6 payload is not
+followed, and its record gives the tunnel's tuple with reason 0.
+
+After Ethernet and up to two VLAN tags, these stacks need six stages. Where
+the window holds their headers and ports, a six-stage chain ends them normally
+with the tuple complete, and a five-stage chain flags them with reason 8:
+
+* two MPLS labels, IPv4 or IPv6, UDP, GTP-U without an extension header and the
+  inner IP header;
+* an MPLS label, IPv4 or IPv6, UDP, VXLAN, Ethernet and the inner IP header
+  with TCP or ICMP;
+* IPv4 or IPv6, UDP, VXLAN, Ethernet and the inner IP header with UDP, whose
+  UDP header is walked and so must lie whole in the window.
+
+VXLAN with an inner TCP or ICMP flow needs five stages.
+
 Flow record
 -----------
 
@@ -644,8 +676,8 @@ Under 0x103F these windows hash alike:
 
 * one inner flow over a changed VNI, TEID, GRE key or MPLS label of the same
   stack, which is the purpose of the setting;
-* one inner flow over different stacks of equal depth, such as VXLAN, MPLS with
-  GTP-U, and GTP-U with one extension header (all of depth 5), or GTP-U over
+* one inner TCP flow over different stacks of equal depth, such as VXLAN, MPLS
+  with GTP-U, and GTP-U with one extension header (all of depth 5), or GTP-U over
   outer IPv4 and over outer IPv6;
 * walks with neither an IP record nor an SPI at the same depth, such as stacks
   of five or more MPLS labels, whose key is the depth tag alone;

@@ -506,6 +506,143 @@ latch was added.
    * - Repair: cells resized or given another threshold voltage
      - 23
 
+Release 1.2: the six-stage derivative
+-------------------------------------
+
+``decap_slice6`` walks six layers with ten SRAM macros, the size that the
+requirements plan. It has release 1.1's function, ``KEY_FIELDS`` included, and
+``ID`` bits 7:0 read 6. Ports, clocks, modes, port budgets, throughput, the
+latency limit and every other limit are those of ``decap_slice``. Latency is
+3 x 6 + 7 to 3 x 6 + 10 cycles, 25 to 28, for every depth.
+
+Sources
+~~~~~~~
+
+The derivative is built from a copy of the frozen sources in
+``build/slice6/src``, with the patches of ``eco/`` applied first and those of
+``slice6/`` after them. ``slice6/rtl.patch`` renames the top file to
+``decap_slice6.sv`` with ``STAGES`` = 6 and adds the second class table below,
+and ``slice6/tb.patch`` makes the three testbenches instantiate
+``decap_slice6``. The cases are generated at six stages in the copy, and
+``slice6/design.json`` describes it. The frozen RTL, ``eco/`` and the flow as
+the released databases use it are left as they are, and ``make signoff``
+compares the DEF files of runs 007, 008 and 012 with their recorded checksums.
+
+The layout settings of the derivative are in ``flow/slice6.tcl``, which the
+flow reads when the make variable ``FLOW_VARIANT`` names it. The kit update is
+in force from the first synthesis. Its banned cells are on every dont-use list,
+and the wire values of the flow, its extraction and the three sign-off corners
+use the raised capacitance of M2 to M5 that ``make eco-kit`` writes from the
+installed kit.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis gave 66,698 cells, with 8,557.7 um2 of standard cells and
+8,391.3 um2 of macros (4 x 1,556.1 and 6 x 361.2). At 48% this is a core of
+35,310 um2. Its height is the nearest whole number of 2.16 um steps to the
+height of a 4:1 core, 43 steps or 92.88 um, and its width is then 176 steps or
+380.16 um. The die is 4:1 with the margins taking up the rounding: 2.16 um to
+the north and south, so 97.20 um high, and 4.32 um to the west and east, so
+388.80 um wide. The outline is fixed at these figures and is a goal of the
+derivative's sign-off configuration (at most 37,792 um2), until the locked
+limits take it. With the second class table, synthesis gives 68,262 cells, and
+the rule would now give a die of 397.44 x 99.36 um. The outline stays.
+
+.. list-table:: Cells by unit (run 015)
+   :header-rows: 1
+
+   * - Unit
+     - First synthesis
+     - Final synthesis
+     - As placed, final layout
+   * - ``g_stage[1]`` to ``g_stage[6]``
+     - 6,111 to 7,504, 41,791 in all
+     - 5,441 to 7,636, 42,504 in all
+     - 6,970 to 8,448, 47,821 in all
+   * - ``u_class_table``, ``u_class_table_east``
+     - 937
+     - 945 and 848
+     - 1,344 and 1,238
+   * - ``u_ingress``
+     - 5,597
+     - 5,602
+     - 10,462
+   * - ``u_extractor``, ``u_hash``, ``u_output``
+     - 7,800, 1,791, 5,717
+     - 7,801, 1,794, 5,718
+     - 8,356, 2,170, 6,406
+   * - ``u_control``, ``u_entry``, resets and top
+     - 2,012, 488, 19, 546
+     - 2,005, 478, 19, 548
+     - 2,430, 504, 43, 1,170
+   * - Total
+     - 66,698
+     - 68,262
+     - 81,944
+
+The plan expected about 80,000 cells as placed. The locked ceiling is 104,000
+cells at synthesis, with a size ratio of 1.0.
+
+Floorplan
+~~~~~~~~~
+
+The bands of release 1.0 stay, with one more stage column. The FIFO row takes
+175.1 um along the south edge in the west, so stages 2 to 6 share 138.6 um up
+to the 60 um east band, 27.7 um a column. A column that narrow leaves no 14 um
+channel beside a 16.72 um descriptor macro, and release 1.0 placed such
+macros back to back in pairs, which put two SRAMs under one bump. Here the six
+descriptor macros stand in one row along the north edge at a pitch of
+32.4 um, three pitches of the M7 and M9 straps of each rail, so that every
+macro has the same straps over it and a 15.7 um channel with rows beside it.
+The row is centred on the columns of stages 2 to 6, each macro within 9.4 um of
+its column's centre, and stage 1's macro stands one pitch to the west over the
+FIFO row. The bump map is laid out anew on this outline at release 1.0's pitch
+and pad size (``signoff/bumps6.toml``, written by ``make slice6-bumps``).
+
+The two flops of each reset synchronizer are placed beside their reset pin
+after global placement. The placer had put the core synchronizer's second flop
+163 um into the die, next to the register that drives the synchronized reset,
+and the port's 455 ps budget plus the tree's 363 ps mean latency left 91 ps of
+the 909 ps maximum delay for the wire. The path missed by 7.3 ps at sign-off
+on the first layout. The port buffers of ``rst_n`` and ``s_axil_aresetn`` are
+kept, because repair had taken out that of ``rst_n`` on the first layout and
+took out both once their flops stood at the pins.
+
+Class table copy
+~~~~~~~~~~~~~~~~
+
+Stages 4 to 6 match against a second class table (``u_class_table_east``),
+loaded by the same writes as the first. Reads of ``CLASS`` registers return
+the first table. The first placement had the class match into the next
+stage's walk register at -79.3 ps (stage 4 into stage 5) and the table's
+entries into a walk register at -25.9 ps, with the table in the middle of the
+chain about 70 um from stages 1 and 6. With the copy the same paths read
++24.9 and +35.4 ps at placement, and the worst of them at sign-off is
++23.9 ps.
+
+The record-ready path from ``m_axis_tready`` to ``u_control.flagged_count``
+had +101.0 ps at the first placement and +49.5 ps at the first sign-off timing
+of the routed layout, so the counters count in the record's cycle as in
+``decap_slice``. It reads +49.0 ps at placement and +97.4 ps at sign-off on the
+final layout.
+
+Input register clock
+~~~~~~~~~~~~~~~~~~~~
+
+The stream inputs have a minimum input delay of 0 ps from the port budgets'
+reference register, and the input register behind its clock gate was clocked
+38 ps after it at FF on the first layout. Without a change, 1,994 of the
+5,256 hold buffers stood between the stream pins and the input register. The
+clock-tree step moves that gate's clock input to the free-running net that
+brings its 586 registers nearest the mean early arrival scaled by the derates
+(0.95 / 1.05), so that their late arrival meets the reference's early one. The
+net chosen brings them 10 ps earlier, and the stream inputs then take 1,125
+hold buffers, 4,731 in all. Hold is repaired in both modes with the test ports
+free, as in release 1.0.
+
+The 16 scan chains hold 984 to 993 flops each.
+
 RTL freeze
 ----------
 

@@ -355,21 +355,24 @@ MEMORY_LOG = build/signoff/memory.txt
 measure = python3 scripts/peak_memory.py --out $(MEMORY_LOG) --
 
 .PHONY: signoff signoff-frozen signoff-eco signoff-eco-start own-checks own-checks-eco eco-changes \
-  released-defs signoff-slice6 own-checks-slice6
+  released-defs signoff-slice6 own-checks-slice6 own-checks-all
 
-# three whole runs side by side take about 40 GB of the machine's 47, so the derivative's run
-# and the partial run of the signed-off layout with the kit update's wires follow them
+# three whole runs side by side take about 40 GB of the machine's 47, so the derivative's whole run
+# follows them, beside the partial run of the signed-off layout with the kit update's wires and the
+# own checks of all four layouts; -k lets the checks end when the derivative's run fails, and the
+# exit status still reports it
 signoff: routed views eco eco-views keys keys-views slice6
 	$(MAKE) released-defs
 	@mkdir -p $(dir $(MEMORY_LOG)) && rm -f $(MEMORY_LOG)
 	$(measure) $(MAKE) -j 3 signoff-frozen signoff-eco signoff-keys
-	$(MAKE) signoff-slice6
+	$(measure) $(MAKE) -k -j 2 signoff-slice6 own-checks-all; status=$$?; cat $(MEMORY_LOG); exit $$status
+
+own-checks-all:
 	$(MAKE) signoff-eco-start
 	$(MAKE) own-checks
 	$(MAKE) own-checks-eco
 	$(MAKE) own-checks-keys
 	$(MAKE) own-checks-slice6
-	cat $(MEMORY_LOG)
 
 # the DEF files of runs 007, 008 and 012, which the derivative's changes must leave as they are
 released-defs: routed eco keys

@@ -475,8 +475,9 @@ slice6-placed: slice6-src eco-kit
 slice6: slice6-src eco-kit
 	$(SLICE6_FLOW) routed
 
+# its figures go to runs/signoff.csv, as the released configurations' went at their whole runs
 signoff-slice6:
-	$(measure) signoff run $(SLICE6_CONFIG) -j 8 --out build/signoff/slice6
+	$(measure) signoff run $(SLICE6_CONFIG) -j 8 --record --out build/signoff/slice6
 
 own-checks-slice6: slice6
 	$(SLICE6_FLOW) own-checks SCAN_TB=$(SLICE6_SRC)/tb/scan_shift_tb.sv XCHECK_TB=$(SLICE6_SRC)/tb/xcheck_tb.sv

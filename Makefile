@@ -482,6 +482,14 @@ signoff-slice6:
 own-checks-slice6: slice6
 	$(SLICE6_FLOW) own-checks SCAN_TB=$(SLICE6_SRC)/tb/scan_shift_tb.sv XCHECK_TB=$(SLICE6_SRC)/tb/xcheck_tb.sv
 
+# the paths that the derivative's review names, at placement with the wire estimate
+.PHONY: named-paths slice6-paths
+named-paths: detail
+	$(call timed,PATHS_STAGE=detail $(call place_and_route,flow/named_paths.tcl),$(FLOW_DIR)/detail/named_paths.log)
+
+slice6-paths: slice6-src eco-kit
+	$(SLICE6_FLOW) named-paths
+
 # feed points of the derivative's own bump map, laid out on its outline by the same rule
 slice6-bumps: slice6-placed
 	python3 scripts/bump_sources.py $(SLICE6_DIR)/flow/detail/decap_slice6.def signoff/bumps6.toml

@@ -481,6 +481,7 @@ signoff-slice6:
 
 own-checks-slice6: slice6
 	$(SLICE6_FLOW) own-checks SCAN_TB=$(SLICE6_SRC)/tb/scan_shift_tb.sv XCHECK_TB=$(SLICE6_SRC)/tb/xcheck_tb.sv
+	python3 scripts/hold_buffers.py $(SLICE6_DIR)/flow/final/decap_slice6.def
 
 # the paths that the derivative's review names, at placement with the wire estimate
 .PHONY: named-paths slice6-paths

@@ -357,15 +357,18 @@ measure = python3 scripts/peak_memory.py --out $(MEMORY_LOG) --
 .PHONY: signoff signoff-frozen signoff-eco signoff-eco-start own-checks own-checks-eco eco-changes \
   released-defs signoff-slice6 own-checks-slice6 own-checks-all
 
-# three whole runs side by side take about 40 GB of the machine's 47, so the derivative's whole run
-# follows them, beside the partial run of the signed-off layout with the kit update's wires and the
-# own checks of all four layouts; -k lets the checks end when the derivative's run fails, and the
-# exit status still reports it
+# without swap the machine's 47 GB hold two whole runs side by side and not three: three at
+# four jobs each reached 47.2 GB and one was killed. The two configurations of release 1.0 run
+# first, then the key-select one beside the derivative's, then the partial run of the
+# signed-off layout with the kit update's wires and the own checks of all four layouts; -k lets
+# the checks run when a sign-off run fails, and the exit status still reports it
 signoff: routed views eco eco-views keys keys-views slice6
 	$(MAKE) released-defs
 	@mkdir -p $(dir $(MEMORY_LOG)) && rm -f $(MEMORY_LOG)
-	$(measure) $(MAKE) -j 3 signoff-frozen signoff-eco signoff-keys
-	$(measure) $(MAKE) -k -j 2 signoff-slice6 own-checks-all; status=$$?; cat $(MEMORY_LOG); exit $$status
+	$(measure) $(MAKE) -k -j 2 signoff-frozen signoff-eco; status=$$?; \
+	  $(measure) $(MAKE) -k -j 2 signoff-keys signoff-slice6 || status=1; \
+	  $(measure) $(MAKE) -k own-checks-all || status=1; \
+	  cat $(MEMORY_LOG); exit $$status
 
 own-checks-all:
 	$(MAKE) signoff-eco-start
@@ -477,7 +480,7 @@ slice6: slice6-src eco-kit
 
 # its figures go to runs/signoff.csv, as the released configurations' went at their whole runs
 signoff-slice6:
-	$(measure) signoff run $(SLICE6_CONFIG) -j 8 --record --out build/signoff/slice6
+	$(measure) signoff run $(SLICE6_CONFIG) -j 4 --record --out build/signoff/slice6
 
 own-checks-slice6: slice6
 	$(SLICE6_FLOW) own-checks SCAN_TB=$(SLICE6_SRC)/tb/scan_shift_tb.sv XCHECK_TB=$(SLICE6_SRC)/tb/xcheck_tb.sv

@@ -1863,6 +1863,26 @@ def with_classes_set(generate_sets):
             packet = ethernet(0x88B5, shims([offset - 18], 0x86DD, ipv6(protocol, transport, source, "2001:db8::99")))
             add(f"ipv6-at-{offset}", packet, {"IP_OFFSET": offset, "IPV6": 1, "PORTS": 1, "REASON": 0})
 
+        # each entry's value as the EtherType after n shims (matched by the stage of the nth
+        # shim, or by the entry stage) and as the UDP source and destination port of the header
+        # at every stage, so that every kind bit of those fields is seen at every stage, matched
+        # where the entry has it and not where it does not, in each rotation of the table; the
+        # model gives the records
+        payload = body[:16]
+        for count in range(stages + 1):
+            lengths = [(3 * index + count) % 5 for index in range(count)]
+            for value, kinds, class_id in entries:
+                tag = f"0x{value:04x}-kinds-{'-'.join(str(kind) for kind in kinds)}"
+                add(f"shim{count}-ethertype-{tag}", ethernet(outer_type(lengths, value), shims(lengths, value, payload)), {})
+        for stage in range(1, stages + 1):
+            lengths = [(3 * index + stage) % 5 for index in range(stage - 1)]
+            for value, kinds, class_id in entries:
+                tag = f"0x{value:04x}-kinds-{'-'.join(str(kind) for kind in kinds)}"
+                for name, source, destination in (("source", value, 33100 + stage), ("destination", 33200 + stage, value)):
+                    segment = udp(source, destination, payload)
+                    add(f"shim{stage - 1}-udp-{name}-{tag}-at-stage-{stage}",
+                        ethernet(outer_type(lengths, udp_ethertype), shims(lengths, udp_ethertype, segment)), {})
+
         records = write_set(cases, os.path.join(arguments.out, "classes"))
         summary("classes", cases, records)
         return status

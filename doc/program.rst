@@ -483,6 +483,12 @@ files, one value per line, in hexadecimal.
    * - ``malformed``
      - Overlong windows, every reason code, reserved descriptor codes, and UDP at stage 1
        behind a disabled source entry
+   * - ``classes``
+     - A class table of its own in which no two live entries match one field, with a shim
+       header that carries an EtherType at any stage: UDP ports of live and disabled entries
+       at every stage, IPv4 and IPv6 headers at odd and even offsets, and each entry's value
+       as the EtherType after 0 to ``STAGES`` shims and as the UDP source and destination port
+       at every stage. The bench loads it in every rotation of the table
 
 The ``malformed`` set loads a changed program. Five descriptors carry a
 reserved code or ``CLASS0`` 3, context 0 holds the UDP descriptor at class 5,

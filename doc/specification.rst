@@ -632,13 +632,15 @@ Input register clock
 
 The stream inputs have a minimum input delay of 0 ps from the port budgets'
 reference register, and the input register behind its clock gate was clocked
-38 ps after it at FF on the first layout. Without a change, 1,994 of the
-5,256 hold buffers stood between the stream pins and the input register. The
+38 ps after it at FF on the first layout. Without a change, about 1,994 of the
+5,256 hold buffers stood between the stream pins and the input register (a trial
+layout of run 015, counted by an earlier form of the count below). The
 clock-tree step moves that gate's clock input to the free-running net that
 brings its 586 registers nearest the mean early arrival scaled by the derates
 (0.95 / 1.05), so that their late arrival meets the reference's early one. The
-net chosen brings them 10 ps earlier, and the stream inputs then take 1,125
-hold buffers, 4,731 in all. Hold is repaired in both modes with the test ports
+net chosen brings them 10 ps earlier, and the stream inputs then take 1,126
+hold buffers, 4,731 in all (``scripts/hold_buffers.py`` on the routed DEF of
+run 015; release 1.0's signed-off layout has 1,658 of 5,402). Hold is repaired in both modes with the test ports
 free, as in release 1.0.
 
 The 16 scan chains hold 984 to 993 flops each.

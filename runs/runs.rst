@@ -176,3 +176,15 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 380.16 x 95.04
      - 70,693 / 72,198
+   * - `015 <015-six-stage-derivative.rst>`_
+     - 999ef06
+     - 5 / 6
+     - ``make signoff`` from a clean checkout, the three released databases and the six-stage
+       derivative's first whole sign-off run, SIGNOFF PASS on all four
+     - +15.4 / +10.8 / +2.1 / +23.9
+     - 0
+     - +0.9 / +1.8 / +0.9 / +10.5
+     - 0
+     - 0
+     - 380.16 x 95.04 / 388.80 x 97.20
+     - 70,693 / 72,198 / 81,944

@@ -96,3 +96,8 @@ max = 3.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 30
+
+# outline fixed at the first synthesis: die 388.80 x 97.20 um, 4:1, from 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37792.0

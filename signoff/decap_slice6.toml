@@ -28,8 +28,3 @@ rcx = "build/eco/kit/rcx_patterns.rules"
 name = "FF"
 role = "fast"
 rcx = "build/eco/kit/rcx_patterns.rules"
-
-# outline fixed at the first synthesis: die 388.80 x 97.20 um, 4:1, from 48% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 37792.0

@@ -139,6 +139,41 @@ ci: function function-keys function-slice6 placed equivalence early checks selft
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
+# flow truth: the model's records of every known stack and of every stack shape of the generator's
+# grammar against the flow that the specification gives for the stack, at five and six stages
+FLOW_TRUTH_DIR ?= build/flow_truth
+
+.PHONY: flow-truth flow-truth-rtl
+
+flow-truth:
+	python3 model/stack_shapes.py --stages 5 6
+
+# one window of every shape through the frozen RTL at five stages and the derivative at six. The
+# bench reads tests/cases under the folder that it runs in, and the derivative's bench the folder
+# of +cases. It ends with exit status 0 after a failed check too, so a part passes only on its
+# pass line
+define bench_parts
+	for part in $(1)/part*; do \
+	  (cd $$part && $(call simulate,../files.f,decap_slice_tb,+test=directed $(2))) > $$part/sim.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$part/sim.log || ! grep -q '^BENCH PASS' $$part/sim.log; then \
+	    grep -m 5 'BENCH FAIL\|rror' $$part/sim.log; echo "FAIL flow truth on the RTL in $$part"; exit 1; \
+	  fi; \
+	  echo "$$part: $$(wc -l < $$part/tests/cases/directed/labels.txt) windows, bench passed"; \
+	done
+endef
+
+flow-truth-rtl: slice6-src
+	rm -rf $(FLOW_TRUTH_DIR)
+	bash scripts/cell_models.sh $(FLOW_TRUTH_DIR)/cells
+	python3 model/stack_shapes.py --stages 5 --sample $(FLOW_TRUTH_DIR)/rtl5
+	printf '%s\n' "-f $(abspath $(FLOW_TRUTH_DIR))/cells/cells.f" $(abspath $(MODEL_FILES) $(RTL_FILES) \
+	  tb/decap_slice_tb.sv) > $(FLOW_TRUTH_DIR)/rtl5/files.f
+	$(call bench_parts,$(FLOW_TRUTH_DIR)/rtl5)
+	python3 $(SLICE6_SRC)/model/stack_shapes.py --stages 6 --sample $(FLOW_TRUTH_DIR)/rtl6
+	printf '%s\n' "-f $(abspath $(FLOW_TRUTH_DIR))/cells/cells.f" $(abspath $(addprefix $(SLICE6_SRC)/,$(MODEL_FILES)) \
+	  $(SLICE6_RTL_FILES) $(SLICE6_SRC)/tb/decap_slice_tb.sv) > $(FLOW_TRUTH_DIR)/rtl6/files.f
+	$(call bench_parts,$(FLOW_TRUTH_DIR)/rtl6,+cases=tests/cases)
+
 # the patched sources of release 1.1, on their own design description, whose corners read the
 # kit update's raised extraction rules
 function-keys: keys-src eco-kit
@@ -357,18 +392,20 @@ measure = python3 scripts/peak_memory.py --out $(MEMORY_LOG) --
 .PHONY: signoff signoff-frozen signoff-eco signoff-eco-start own-checks own-checks-eco eco-changes \
   released-defs signoff-slice6 own-checks-slice6 own-checks-all
 
-# without swap the machine's 47 GB hold two whole runs side by side and not three: three at
-# four jobs each reached 47.2 GB and one was killed. The two configurations of release 1.0 run
-# first, then the key-select one beside the derivative's, then the partial run of the
-# signed-off layout with the kit update's wires and the own checks of all four layouts; -k lets
-# the checks run when a sign-off run fails, and the exit status still reports it
-signoff: routed views eco eco-views keys keys-views slice6
+# every run has the release bars, so a run that finds an open item or no locked copy to compare
+# fails. SIGNOFF_RUNS sets how many whole runs go side by side: without swap the machine's 47 GB
+# hold two and not three (three at four jobs each reached 47.2 GB and one was killed). The own
+# checks of the four layouts take a slot as well; -k lets the rest run when one fails, and the
+# exit status still reports it
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_JOBS = 4
+SIGNOFF_RUNS ?= 2
+
+signoff: routed views eco eco-views keys keys-views slice6 slice6-views
 	$(MAKE) released-defs
 	@mkdir -p $(dir $(MEMORY_LOG)) && rm -f $(MEMORY_LOG)
-	$(measure) $(MAKE) -k -j 2 signoff-frozen signoff-eco; status=$$?; \
-	  $(measure) $(MAKE) -k -j 2 signoff-keys signoff-slice6 || status=1; \
-	  $(measure) $(MAKE) -k own-checks-all || status=1; \
-	  cat $(MEMORY_LOG); exit $$status
+	$(measure) $(MAKE) -k -j $(SIGNOFF_RUNS) signoff-frozen signoff-eco signoff-keys signoff-slice6 \
+	  own-checks-all; status=$$?; cat $(MEMORY_LOG); exit $$status
 
 own-checks-all:
 	$(MAKE) signoff-eco-start
@@ -377,18 +414,18 @@ own-checks-all:
 	$(MAKE) own-checks-keys
 	$(MAKE) own-checks-slice6
 
-# the DEF files of runs 007, 008 and 012, which the derivative's changes must leave as they are
-released-defs: routed eco keys
+# the DEF files of runs 007, 008, 012 and 015, which later changes must leave as they are
+released-defs: routed eco keys slice6
 	sha256sum -c signoff/released_defs.sha256
 
 signoff-frozen:
-	$(measure) signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full
+	$(measure) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 signoff-eco:
-	$(measure) signoff run $(ECO_CONFIG) -j 4 --out build/signoff/eco
+	$(measure) signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/eco
 
 signoff-keys:
-	$(measure) signoff run $(KEYS_CONFIG) -j 4 --out build/signoff/keys
+	$(measure) signoff run $(KEYS_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/keys
 
 # timing of the signed-off layout with the kit update's wires, before the eco's repair; a miss
 # here is what the eco is for, so it is reported and does not stop the run
@@ -478,9 +515,12 @@ slice6-placed: slice6-src eco-kit
 slice6: slice6-src eco-kit
 	$(SLICE6_FLOW) routed
 
-# its figures go to runs/signoff.csv, as the released configurations' went at their whole runs
+# its hand-off views, extracted with the kit update's raised rules that its settings file names
+slice6-views: slice6
+	$(SLICE6_FLOW) views
+
 signoff-slice6:
-	$(measure) signoff run $(SLICE6_CONFIG) -j 4 --record --out build/signoff/slice6
+	$(measure) signoff run $(SLICE6_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/slice6
 
 own-checks-slice6: slice6
 	$(SLICE6_FLOW) own-checks SCAN_TB=$(SLICE6_SRC)/tb/scan_shift_tb.sv XCHECK_TB=$(SLICE6_SRC)/tb/xcheck_tb.sv

@@ -177,7 +177,7 @@ the constraints of ``func`` assume.
 Hand-off views
 --------------
 
-Three databases are handed over. The signed-off layout and the layout of the
+Four databases are handed over. The signed-off layout and the layout of the
 kit-update ECO (the same layout closed again with the banned cells out and 8%
 more capacitance on M2 to M5) are release 1.0 and have no ``KEY_FIELDS``. The
 key-select layout is release 1.1, the kit-update layout changed by netlist edit
@@ -185,8 +185,11 @@ to add the flow key selection (Axinite-DECAP interface, section Key selection).
 Its ports, pins and outline are those of the other two. ``make views``,
 ``make eco-views`` and ``make keys-views`` build the views of each from its
 routed database, in ``build/views``, ``build/eco/views`` and
-``build/keys/views`` under the same file names. ``make signoff`` builds all
-three sets from a clean checkout, together with the sign-off runs.
+``build/keys/views`` under the same file names. The six-stage derivative is
+release 1.2, with its own outline and pins (section Six-stage derivative), and
+``make slice6-views`` writes the same set for it in ``build/slice6/views``
+under the name ``decap_slice6``. ``make signoff`` builds all four sets from a
+clean checkout, together with the sign-off runs.
 
 ==================  =============================  ===================================
 View                Signed-off layout              ECO layout
@@ -219,4 +222,181 @@ The SRAMs have only a typical model, so their timing in the Liberty views and
 their power in the drop figure are estimates. The views are timing models of
 the whole block, and paths inside it do not appear in them. The chip's timing
 of the block's ports rests on the port budgets above.
+
+Six-stage derivative
+--------------------
+
+``decap_slice6`` is release 1.2, the block with six parse stages, built from
+the sources of release 1.1 (Axinite-DECAP specification, section Release 1.2:
+the six-stage derivative). Its ports, port budgets, clocks, resets and
+``KEY_FIELDS`` are those of the key-select database, and the sections above
+hold for it except where this section says otherwise. Its 16 scan chains hold
+984 to 993 flops each. Its footprint differs from release 1.0's and its pins
+stand elsewhere, so it cannot replace a ``decap_slice`` slice in a chip laid
+out for release 1.0.
+
+Outline
+~~~~~~~
+
+Both outlines are 4:1 dies with the core on the 2.16 um row grid (release 1.0
+from run 003 and the derivative from run 015 of the run records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``decap_slice`` (release 1.0)
+     - ``decap_slice6`` (release 1.2)
+   * - Die
+     - 380.16 x 95.04 um (36,130 um2)
+     - 388.80 x 97.20 um (37,791 um2)
+   * - Core
+     - 354.24 x 90.72 um
+     - 380.16 x 92.88 um
+   * - Margin to the north and south
+     - 2.16 um
+     - 2.16 um
+   * - Margin to the west and east
+     - 12.96 um
+     - 4.32 um
+
+Pins
+~~~~
+
+The pins lie on M4 and M6 at the die's edge in the same groups as in release
+1.0. The offsets below are measured as in release 1.0's table, from the die's
+south edge to the pin centres, in the routed DEF that ``make slice6`` writes
+(``build/slice6/flow/final/decap_slice6.def``, the same file as in run 015).
+The exact place of every pin is the one in ``decap_slice6.lef``.
+
+==========  ====================================================================
+Edge        Pins, from north to south
+==========  ====================================================================
+West        ``s_axil_*`` with ``clk``, ``s_axil_aclk``, ``s_axil_aresetn`` and
+            ``rst_n`` (85.2 to 96.5 um), then ``s_axis_*`` (26.4 to 76.0 um),
+            then ``scan_en``, ``test_mode`` and ``scan_in[15:0]`` (0.7 to
+            10.0 um)
+East        ``m_axis_*`` with ``scan_out[15:0]`` among them (9.2 to 71.9 um)
+==========  ====================================================================
+
+Stacking
+~~~~~~~~
+
+The eight slices of the probe chip abut on their long edges. No halo or
+spacing is kept between slices, so the slice pitch is the die height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``decap_slice``
+     - ``decap_slice6``
+   * - Slice pitch
+     - 95.04 um
+     - 97.20 um
+   * - Height of eight slices
+     - 760.32 um
+     - 777.60 um
+   * - Slice width
+     - 380.16 um
+     - 388.80 um
+
+Every slice has the same pins at the same offsets from its own south edge. In
+the stack the pins of slice *k* (0 to 7 from the south) therefore stand at
+*k* x 97.20 um plus the offsets above, and the pins of neighbouring slices line
+up at the slice pitch on both the west and the east edge. The port aggregator
+and the flow table must repeat their pins at the same pitch.
+
+The derivative's pins do not stand at release 1.0's offsets. Comparing the
+routed DEF files of ``make routed`` and ``make slice6``, only ``scan_en``,
+``test_mode``, ``scan_in[15:0]`` and two ``s_axis_*`` pins keep their offsets
+from the south edge, out of 1,238 signal pins, and 624 pins are on the other
+pin layer. The AXI4-Lite group begins 2.2 um higher, the stream group 3.0 um
+higher, and the east group spans 9.2 to 71.9 um instead of 27.2 to 75.3 um. A
+chip built for release 1.0's pitch and pin offsets therefore cannot take the
+derivative. Its slice rows, bump map and wiring at both edges must be laid out
+again from the derivative's LEF view.
+
+Bump map
+~~~~~~~~
+
+The assumed bump sites follow release 1.0's rule on the derivative's outline
+(``signoff/bumps6.toml``, written by ``make slice6-bumps``). Each pad is fed
+at points every 2 um along the M9 straps of its rail under it, in the block's
+coordinates with the die's lower left corner at the origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres x (um)
+     - Pad centres y (um)
+     - Pads
+     - Feed points
+   * - VDD
+     - 12.5 + 50 *i*, *i* = 0 to 7
+     - 22.5 and 72.5
+     - 16
+     - 192
+   * - VSS
+     - 37.5 + 50 *i*, *i* = 0 to 7
+     - 22.5 and 72.5
+     - 16
+     - 176
+
+The wider die takes an eighth VSS column at x = 387.5 um, which release 1.0
+does not have (it has 14 VSS pads). These pads are centred 1.3 um inside the
+east edge and reach 6.7 um beyond it. Each slice of a stack carries the map at
+its own origin, so the bump rows are 50 um apart within a slice and 47.20 um
+apart across a slice boundary (45.04 um with release 1.0). A bump map with
+other positions or a wider pitch voids the IR-drop figures below, as for
+release 1.0.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The limit is 3% of static drop per rail, as for release 1.0, and the drop
+figures carry the same SRAM estimates for the six descriptor and four FIFO
+macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 015)
+     - Value
+   * - Power on the workload at TT
+     - 77.4 mW, of which 59.5 mW are the SRAMs' specified figures
+   * - Static IR drop, VDD
+     - 1.53% (10.7 mV, at ``g_stage[5]``'s descriptor SRAM)
+   * - Static IR drop, VSS
+     - 1.42% (9.96 mV, at ``g_stage[1]``'s descriptor SRAM)
+
+View files
+~~~~~~~~~~
+
+``make slice6-views`` writes the derivative's views from its routed database
+(``build/slice6/flow/final/decap_slice6.odb``) to ``build/slice6/views``, and
+first builds the layout with ``make slice6`` where it is missing or out of
+date. ``make signoff`` builds them too. They are made as the released views
+are, and the SPEF is extracted with the kit update's raised rules, which the
+derivative's settings and its sign-off configuration both name.
+
+==================  ===================================================
+View                File
+==================  ===================================================
+GDS                 ``build/slice6/views/decap_slice6.gds``
+LEF (abstract)      ``build/slice6/views/decap_slice6.lef``
+Liberty, SS and FF  ``build/slice6/views/decap_slice6_slow.lib``,
+                    ``_fast.lib``
+Netlist             ``build/slice6/views/decap_slice6.v``
+SPEF, SS and FF     ``build/slice6/views/decap_slice6_slow.spef``,
+                    ``_fast.spef``
+SDC, per mode       ``build/slice6/views/decap_slice6_func.sdc``,
+                    ``_shift.sdc``
+==================  ===================================================
+
+The LEF macro and the Liberty cell are named ``decap_slice6``, and the LEF's
+size is the die, 388.80 by 97.20 um. As in the released views, the area in the
+Liberty files is the Liberty area of the placed cells and macros (19,221.93 um2
+from ``make slice6-views``) and not that of the die.
 

@@ -129,12 +129,14 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # continuous integration: the function checks of the released design, of release 1.1 and of the
-# six-stage derivative (its bench only), the flow through detailed placement, equivalence of
-# its netlist with the RTL, the early sign-off run on its DEF, and the project's own checks
+# six-stage derivative (its bench only), the flow truth of the standard program, the flow through
+# detailed placement, equivalence of its netlist with the RTL, the early sign-off run on its DEF,
+# and the project's own checks
 SIGNOFF_CONFIG = signoff/decap_slice.toml
 PLACED_DEF = $(FLOW_DIR)/detail/$(TOP).def
 
-ci: function function-keys function-slice6 placed equivalence early checks selftest xcheck scan-shift sim-selftest
+ci: function function-keys function-slice6 flow-truth flow-truth-rtl placed equivalence early checks selftest xcheck \
+  scan-shift sim-selftest
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function

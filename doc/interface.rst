@@ -401,16 +401,18 @@ are not flagged yet, so the first reason stands.
 
 The program decides which IP header is the inner one. With the standard
 program (Axinite-DECAP standard program, section Contexts), the IP header after
-GTP-U, after GRE and after MPLS labels carried by GRE is the inner header, and
-the walk ends there unless an IPv6 extension header follows. The frame carried
-by VXLAN, or by GRE with protocol type 0x6558, is walked from its Ethernet
-header as a captured packet is. A UDP header in that frame is therefore walked,
-and a tunnel inside it is followed. GTP-U inside VXLAN (IPv4, UDP, VXLAN,
+GTP-U is the inner header, and the walk ends there unless an IPv6 extension
+header follows. What an overlay carries is walked as a captured packet is:
+the frame carried by VXLAN, or by GRE with protocol type 0x6558, from its
+Ethernet header, and the IPv4 or IPv6 packet or label stack carried by GRE
+from its first header. A UDP header there is therefore walked, and a tunnel
+inside it is followed. A VLAN tag in a carried frame has no class, so such a
+frame is flagged with reason 7. GTP-U inside VXLAN (IPv4, UDP, VXLAN,
 Ethernet, IPv4, UDP, GTP-U, IPv4) needs eight stages. With five or six stages
 its walk ends with reason 8, and the record carries the addresses and UDP ports
 (2152) of the GTP-U tunnel, as every walk flagged with reason 8 carries those
-of its last IP header. GTP-U carried by GRE with an IPv4 or IPv6 payload is not
-followed, and its record gives the tunnel's tuple with reason 0.
+of its last IP header. GTP-U carried by GRE (IPv4, GRE, IPv4, UDP, GTP-U,
+IPv4) needs six stages, and a five-stage chain flags it the same way.
 
 After Ethernet and up to two VLAN tags, these stacks need six stages. Where
 the window holds their headers and ports, a six-stage chain ends them normally
@@ -421,9 +423,14 @@ with the tuple complete, and a five-stage chain flags them with reason 8:
 * an MPLS label, IPv4 or IPv6, UDP, VXLAN, Ethernet and the inner IP header
   with TCP or ICMP;
 * IPv4 or IPv6, UDP, VXLAN, Ethernet and the inner IP header with UDP, whose
-  UDP header is walked and so must lie whole in the window.
+  UDP header is walked and so must lie whole in the window;
+* IPv4 or IPv6, GRE, IPv4 or IPv6, UDP, GTP-U without an extension header and
+  the inner IP header.
 
-VXLAN with an inner TCP or ICMP flow needs five stages.
+VXLAN with an inner TCP or ICMP flow needs five stages, and GRE with a carried
+IPv4 or IPv6 packet needs three for TCP or ICMP and four for UDP. GTP-U with
+an extension header inside GRE, and VXLAN inside GRE, need seven stages or
+more and are flagged by both chains.
 
 Flow record
 -----------

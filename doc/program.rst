@@ -20,9 +20,9 @@ Class table
 
 The outer protocol list (kind 17) holds the protocols that the walk follows
 from an outer IP header. The inner list (kind 18) holds only the IPv6
-extension headers, so an inner IP packet ends at its IP header, or after its
-extension headers, and the extractor reads its ports there. This saves one
-stage per tunnel. Tunnel ports match only as UDP destination, except 4500,
+extension headers. It serves the IP packet that GTP-U carries, which ends at
+its IP header, or after its extension headers, and the extractor reads its
+ports there. This saves one stage per GTP-U tunnel. Tunnel ports match only as UDP destination, except 4500,
 which also matches as source so that both directions of a NAT-T flow carry
 the SPI.
 
@@ -198,25 +198,25 @@ stands, so one class can lead to an outer or an inner header.
      - VXLAN, GTP-U, ESP
    * - 3
      - Tunnel EtherType
-     - Inner IPv4, inner IPv6 and first inner MPLS label after GRE, and inner Ethernet
-       after GRE or VXLAN
+     - Outer IPv4, outer IPv6 and the first outer MPLS label after GRE, and inner
+       Ethernet after GRE or VXLAN
    * - 4
      - GTP-U payload
      - GTP-U extension headers and the inner IP header by version
    * - 5
      - Inner IP payload
-     - IPv6 extension and fragment headers after an inner IP header
+     - IPv6 extension and fragment headers after the IP header that GTP-U carries
    * - 6
      - Outer MPLS stack
      - Further outer labels (class 0) and the outer IP header by version (class 13)
    * - 7
-     - Inner MPLS stack
-     - Further inner labels (class 0) and the inner IP header by version (class 13)
+     - Not used
+     - Every address holds the flag descriptor
 
 Descriptors
 -----------
 
-Each of the 22 addresses below holds the descriptor given. Every other
+Each of the 20 addresses below holds the descriptor given. Every other
 address holds 0x0400000000000000, which has only ``CLASS0`` 2 set and flags
 the window with reason 7. That covers an unexpected value at any point, for
 example EtherType 0x6558 as the outer EtherType. Fields that are not named
@@ -230,15 +230,15 @@ are zero.
      - Header
      - Value
      - Fields
-   * - 0x01
+   * - 0x01, 0x31
      - Outer IPv4
      - 0x2200000001010000
      - ``IP_KIND`` 1, ``NXT_KIND`` 2, ``CLASS0`` 1, ``NEXT_CTX`` 1
-   * - 0x02
+   * - 0x02, 0x32
      - Outer IPv6
      - 0x2200000001020000
      - ``IP_KIND`` 2, ``NXT_KIND`` 2, ``CLASS0`` 1, ``NEXT_CTX`` 1
-   * - 0x03, 0x60
+   * - 0x03, 0x33, 0x60
      - Outer MPLS label
      - 0xC000008344000012
      - ``FIXED_LEN`` 2, ``FLAG_PLACE`` 2, ``OVR_SENSE`` 1, ``OVR_BIT`` 0, ``OVR_CLASS`` 13,
@@ -276,18 +276,6 @@ are zero.
      - ESP
      - 0x100000A000000002
      - ``FIXED_LEN`` 2, ``ID_KIND`` 5, ``ID_PLACE`` 0, ``TERMINAL`` 2
-   * - 0x31
-     - Inner IPv4
-     - 0xA200000001810000
-     - ``IP_KIND`` 1, ``NXT_KIND`` 3, ``CLASS0`` 1, ``NEXT_CTX`` 5
-   * - 0x32
-     - Inner IPv6
-     - 0xA200000001820000
-     - ``IP_KIND`` 2, ``NXT_KIND`` 3, ``CLASS0`` 1, ``NEXT_CTX`` 5
-   * - 0x33, 0x70
-     - Inner MPLS label
-     - 0xE000008344000012
-     - As the outer label, with ``NEXT_CTX`` 7
    * - 0x34
      - Inner Ethernet
      - 0x0400000000E00007
@@ -296,7 +284,7 @@ are zero.
      - GTP-U extension
      - 0x8400000002807FE0
      - ``LEN_MASK`` 0xFF, ``LEN_MODE`` 3, ``NXT_KIND`` 5, ``CLASS0`` 2, ``NEXT_CTX`` 4
-   * - 0x4D, 0x7D
+   * - 0x4D
      - Inner IP by version
      - 0xA200000001830000
      - ``IP_KIND`` 3, ``NXT_KIND`` 3, ``CLASS0`` 1, ``NEXT_CTX`` 5
@@ -322,20 +310,29 @@ plain UDP.
 GRE adds one word for each of C, K and S. The key is captured only when K is
 set, and it stands one word later when C is set. R or a non-zero version
 flags the window with reason 6, and an unknown protocol type flags it with
-reason 7.
+reason 7. The IPv4 or IPv6 packet or the label stack that GRE carries is
+addressed in context 3 with the outer descriptors, so it is walked as the
+captured packet's own IP header or labels would be. A UDP header in it is
+walked, and GTP-U, VXLAN, GRE or ESP inside it is followed. With the inner
+lists, IPv4, GRE, IPv4, UDP 2152, GTP-U, IPv4 would end at the second IPv4
+header and report the GTP-U tunnel's addresses and ports as the flow with
+reason 0.
 
 VXLAN has no protocol field. The override gives class 4 (inner Ethernet)
 when the I flag is set, and a clear I flag leaves class 0, which is flagged.
 The VNI is captured from bytes 4 to 6.
 
 The inner Ethernet header leads to context 0, so the frame that VXLAN or GRE
-carries is walked as a captured packet is. Its IP headers and labels are outer
+with protocol type 0x6558 carries is walked as a captured packet is. Its IP headers and labels are outer
 headers, its UDP header is walked, and a tunnel inside it is followed. An
 overlay carries whole frames, GTP-U among them, and a walk that ended at the
 frame's IP header would report a GTP-U tunnel's addresses and ports as the
-flow with reason 0. GTP-U inside VXLAN takes eight stages, so a chain of five
-or six stages flags it with reason 8. An EtherType of 0x6558 in the carried
-frame is flagged with reason 7, as in the captured packet.
+flow with reason 0. GTP-U inside VXLAN takes eight stages and GTP-U inside
+GRE six, so chains shorter than that flag them with reason 8. An EtherType of 0x6558 in the carried
+frame is flagged with reason 7, as in the captured packet. A VLAN tag in the
+carried frame is flagged with reason 7 too, because the inner Ethernet
+descriptor reads the EtherType at byte 12 and the class table, whose 16
+entries are all in use, has no entry for 0x8100 or 0x88A8.
 
 GTP-U is 8 bytes long, or 12 when any of E, S and PN is set. With E clear the
 override gives class 13 whatever byte 11 holds. With E set, byte 11 is
@@ -351,7 +348,7 @@ label descriptor at class 0 of the stack context. The bottom label is given
 class 13, and the payload is IPv4 or IPv6 by its version nibble. Every label
 is captured. The IP header under a label stack on Ethernet is an outer
 header and uses the outer list, so GTP-U, VXLAN and GRE under MPLS are
-walked. Labels carried by GRE lead to an inner IP header.
+walked. Labels carried by GRE are walked the same way.
 
 The ESP descriptor covers the 4-byte SPI or non-ESP marker. A non-zero word
 is captured as SPI and ends the walk with ``ESP`` set. A zero word ends the
@@ -368,59 +365,118 @@ header.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 14 26
+   :widths: 40 9 27 12 12
 
    * - Stack after Ethernet and VLAN tags
      - Depth
      - Layers
+     - Five stages
+     - Six stages
    * - IPv4 or IPv6, TCP or ICMP
      - 1
      - IP
+     - walked
+     - walked
    * - IPv4 or IPv6, UDP
      - 2
      - IP, UDP
+     - walked
+     - walked
    * - IPv6, one extension header, UDP
      - 3
      - IP, extension, UDP
+     - walked
+     - walked
    * - *n* MPLS labels, IP, TCP
      - *n* + 1
      - labels, IP
+     - walked for *n* up to 4
+     - walked for *n* up to 5
    * - IP, UDP, ESP or IKE on port 4500
      - 3
      - IP, UDP, ESP
-   * - IP, GRE, inner IP
+     - walked
+     - walked
+   * - IP, GRE, IP, TCP or ICMP
      - 3
      - IP, GRE, IP
+     - walked
+     - walked
+   * - IP, GRE, IP, UDP
+     - 4
+     - IP, GRE, IP, UDP
+     - walked
+     - walked
+   * - IP, GRE, *n* MPLS labels, IP, TCP
+     - *n* + 3
+     - IP, GRE, labels, IP
+     - walked for *n* up to 2
+     - walked for *n* up to 3
+   * - IP, GRE, IP, UDP, ESP on port 4500
+     - 5
+     - IP, GRE, IP, UDP, ESP
+     - walked
+     - walked
+   * - IP, GRE, IP, GRE, IP, TCP
+     - 5
+     - IP, GRE, IP, GRE, IP
+     - walked
+     - walked
    * - IP, GRE, Ethernet, IP, TCP or ICMP
      - 4
      - IP, GRE, Ethernet, IP
+     - walked
+     - walked
    * - IP, GRE, Ethernet, IP, UDP
      - 5
      - IP, GRE, Ethernet, IP, UDP
-   * - IP, GRE, *n* MPLS labels, inner IP
-     - *n* + 3
-     - IP, GRE, labels, IP
+     - walked
+     - walked
+   * - IP, GRE, IP, UDP, GTP-U (0x30 or 0x32), inner IP
+     - 6
+     - IP, GRE, IP, UDP, GTP-U, IP
+     - reason 8
+     - walked
+   * - IP, GRE, IP, UDP, VXLAN, Ethernet, IP, TCP
+     - 7
+     - IP, GRE, IP, UDP, VXLAN, Ethernet, IP
+     - reason 8
+     - reason 8
    * - IP, UDP, GTP-U (0x30 or 0x32), inner IP
      - 4
      - IP, UDP, GTP-U, IP
+     - walked
+     - walked
    * - Two MPLS labels, IP, UDP, GTP-U (0x30 or 0x32), inner IP
      - 6
      - labels, IP, UDP, GTP-U, IP
+     - reason 8
+     - walked
    * - IP, UDP, GTP-U with one extension header, inner IP
      - 5
      - IP, UDP, GTP-U, extension, IP
+     - walked
+     - walked
    * - IP, UDP, VXLAN, Ethernet, IP, TCP or ICMP
      - 5
      - IP, UDP, VXLAN, Ethernet, IP
+     - walked
+     - walked
    * - IP, UDP, VXLAN, Ethernet, IP, UDP
      - 6
      - IP, UDP, VXLAN, Ethernet, IP, UDP
+     - reason 8
+     - walked
    * - IP, UDP, VXLAN, Ethernet, IP, UDP, GTP-U (0x30 or 0x32), inner IP
      - 8
      - IP, UDP, VXLAN, Ethernet, IP, UDP, GTP-U, IP
+     - reason 8
+     - reason 8
    * - IP, UDP, GTP-U with one extension header, inner IPv6 with a hop-by-hop header
      - 6
      - as above, and the hop-by-hop header
+     - reason 8
+     - walked
 
 The 5G user plane packet (IPv4, UDP, GTP-U with a PDU session container,
 inner IP) needs 5 stages and ends normally with its inner tuple at every
@@ -463,8 +519,9 @@ files, one value per line, in hexadecimal.
      - Windows
    * - ``directed``
      - One window for each named case of ordinary traffic, tunnels, fragments, identifier
-       overflow and short windows, and four stacks of six to eight layers whose reason, depth
-       and transport offset the generator checks at five and at six stages
+       overflow and short windows, four stacks of six to eight layers whose reason, depth
+       and transport offset the generator checks at five and at six stages, and GTP-U, VXLAN,
+       GRE and ESP inside GRE-carried IPv4, IPv6 and MPLS
    * - ``workload``
      - 3,000 windows of a traffic mix, mostly two-beat. At five stages its VXLAN windows with
        inner UDP are flagged with reason 8, and at six stages none is flagged
@@ -492,8 +549,9 @@ files, one value per line, in hexadecimal.
 
 The ``malformed`` set loads a changed program. Five descriptors carry a
 reserved code or ``CLASS0`` 3, context 0 holds the UDP descriptor at class 5,
-and three class entries differ, as the tables below give. The rest is the
-standard program.
+the label stack that GRE carries leads to context 7, and three class entries
+differ, as the tables below give. The rest is the standard program. The
+generator checks that some window reads each changed descriptor.
 
 .. list-table::
    :header-rows: 1
@@ -502,11 +560,14 @@ standard program.
    * - Address
      - Header
      - Change
+   * - 0x33
+     - First MPLS label after GRE
+     - The label descriptor with ``NEXT_CTX`` 7, 0xE000008344000012
    * - 0x7D
-     - Inner IP by version after MPLS
+     - IP by version after that label stack
      - ``TERMINAL`` 3
    * - 0x70
-     - Second inner MPLS label
+     - Second label of that stack
      - ``NXT_KIND`` 7
    * - 0x57
      - Inner IPv6 extension
@@ -553,6 +614,43 @@ followed by ESP. Any other unmatched source port ends the walk there as
 plain UDP. The generator checks that every window without EtherType 0x0011
 gives the same record when the class table and address 0x05 are those of
 the standard program.
+
+Flow truth
+~~~~~~~~~~
+
+The model walks the same program as the RTL, so a fault in the program gives
+the same wrong record in both. ``model/stack_flow.py`` therefore parses each
+window by the protocols' own rules, without the program, and gives the flow
+that the interface defines for the stack: the tuple of the IP header that
+the last followed tunnel carries, the identifiers in walk order, the depth,
+and the reason for a stack that the walk must flag. It follows what GRE,
+VXLAN and MPLS carry as a captured packet, treats the IP packet that GTP-U
+carries as the subscriber's own (no tunnel inside it is followed), and
+flags a VLAN tag in a carried frame with reason 7, because the inner
+Ethernet descriptor reads its EtherType at byte 12 and the class table has
+no entry for a tag.
+
+For a record with reason 0 or 8 the check compares the tuple, ports,
+``IPV6``, ``FRAGMENT``, ``ESP``, identifiers, ``ID_OVERFLOW`` and depth. For
+any other reason it compares the reason and the depth. ``HASH``, ``LENGTH``
+and the offsets are left to the model. The generator applies the check to
+every window of the ``directed``, ``workload`` and ``depth`` sets, whose
+stacks it builds with the standard program loaded, and stops when a record
+differs.
+
+``model/stack_shapes.py`` enumerates every stack shape of the generator's
+grammar up to eight layers after the entry stage: IPv4, IPv6 with up to two
+extension headers and fragments, one to three MPLS labels, GRE with every
+combination of C, K and S carrying IPv4, IPv6, labels or a frame, VXLAN,
+GTP-U with zero to two extension headers, ESP and the IKE marker, and TCP,
+UDP, ICMP, SCTP and other transports, each tunnel inside each of the others
+where the protocols allow it, with zero to two VLAN tags in turn. There are
+38,599 shapes. Each gives one whole window, and every fourth also a cut one,
+48,249 windows for each chain length. ``make flow-truth`` compares the
+model with the truth on all of them at five and six stages, and on the
+known sets. ``make flow-truth-rtl`` runs one window of every shape through
+the testbench, on ``decap_slice`` at five stages and on ``decap_slice6`` at
+six, where the records must equal the model's. Both are part of ``make ci``.
 
 Test programs
 -------------

@@ -544,9 +544,8 @@ The first synthesis gave 66,698 cells, with 8,557.7 um2 of standard cells and
 height of a 4:1 core, 43 steps or 92.88 um, and its width is then 176 steps or
 380.16 um. The die is 4:1 with the margins taking up the rounding: 2.16 um to
 the north and south, so 97.20 um high, and 4.32 um to the west and east, so
-388.80 um wide. The outline is fixed at these figures and is a goal of the
-derivative's sign-off configuration (at most 37,792 um2), until the locked
-limits take it. With the second class table, synthesis gives 68,262 cells, and
+388.80 um wide. The outline is fixed at these figures, and the derivative's
+locked limits hold it as a goal of at most 37,792 um2. With the second class table, synthesis gives 68,262 cells, and
 the rule would now give a die of 397.44 x 99.36 um. The outline stays.
 
 .. list-table:: Cells by unit (run 015)

@@ -82,10 +82,10 @@ diff -ruN a/model/decap_model.py b/model/decap_model.py
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -5,10 +5,17 @@
- 
+@@ -6,10 +6,17 @@
  import decap_model
  import program
+ import stack_flow
 -from decap_model import (DESCRIPTOR_FIELDS, KIND_ETHERTYPE, KIND_GTPU_EXT, KIND_IP, KIND_IP_INNER, KIND_UDP_DST,
 -                         KIND_UDP_SRC, decode_record, model_record, unpack, window_data)
 -

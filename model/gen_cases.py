@@ -5,6 +5,7 @@ import sys
 
 import decap_model
 import program
+import stack_flow
 from decap_model import (DESCRIPTOR_FIELDS, KIND_ETHERTYPE, KIND_GTPU_EXT, KIND_IP, KIND_IP_INNER, KIND_UDP_DST,
                          KIND_UDP_SRC, decode_record, model_record, unpack, window_data)
 
@@ -226,7 +227,8 @@ def build_layer(name, params, data, below, below_next):
     if name == "icmp":
         return icmp(data)
     if name == "gre":
-        protocol = params.pop("protocol", below_next or ETHERTYPES.get(below, 0x88B5))
+        carried = "eth" if below == "ieth" else below
+        protocol = params.pop("protocol", below_next or ETHERTYPES.get(carried, 0x88B5))
         return gre(protocol, data, **params)
     if name == "vxlan":
         return vxlan(params.get("vni", 0x1234), data, params.get("flags", 0x08))
@@ -397,16 +399,24 @@ def payload_bytes(rng, length):
 # case sets
 
 class CaseSet:
-    def __init__(self, name, stages, loaded=None, reference=None):
+    def __init__(self, name, stages, loaded=None, reference=None, truth=False):
         self.name = name
         self.stages = stages
         self.program = loaded if loaded is not None else program.standard_program(stages)
         self.reference = reference
         self.table = self.program.table
         self.cases = []
+        self.truths = [] if truth else None
 
-    def add(self, label, beats):
+    # a set of known stacks under the standard program keeps the flow that the specification
+    # gives for each window, from the protocols and not from the program
+    def add(self, label, beats, layers=None):
         self.cases.append((label, beats))
+        if self.truths is not None:
+            flow, headers = stack_flow.flow_truth(beats, self.stages)
+            if layers:
+                stack_flow.check_stack(layers, headers)
+            self.truths.append(flow)
 
     def record(self, beats, loaded=None):
         loaded = loaded or self.program
@@ -427,7 +437,7 @@ class CaseSet:
 
 
 def directed_set(stages):
-    cases = CaseSet("directed", stages)
+    cases = CaseSet("directed", stages, truth=True)
     add = cases.add
     body = bytes(range(64))
 
@@ -490,6 +500,56 @@ def directed_set(stages):
         0x8847, mpls([3000, 3001], ipv4(17, udp(7, 443, body), "172.16.2.1", "172.16.2.2")))))))
     add("gre-routing-set", make_window(ethernet(0x0800, ipv4(47, gre(0x0800, ipv4(17, udp(1, 2, body)), routing=True)))))
     add("gre-version-1", make_window(ethernet(0x0800, ipv4(47, gre(0x880B, body * 2, key=0x1234, version=1)))))
+
+    # tunnels in the ip packet or label stack that gre carries, which is walked as a captured packet
+    # is; reason, depth and the ip header that gives the flow at five and six stages, by the truth
+    subscriber = ipv4(17, udp(50200, 443, body[:8]), "10.45.1.7", "142.250.74.47")
+    tunnels = {
+        "gtpu": (17, lambda number: udp(2152, 2152, gtpu(0x00C0F000 + number, subscriber))),
+        "vxlan": (17, lambda number: udp(49300 + number, 4789, vxlan(0x00A000 + number, ethernet(
+            0x0800, ipv4(6, tcp(40200 + number, 443, b""), "172.22.0.1", "172.22.0.2"), destination=11)))),
+        "gre": (47, lambda number: gre(0x0800, ipv4(6, tcp(40300 + number, 443, b""), "172.23.0.1", "172.23.0.2"),
+                                       key=0x0B000000 + number)),
+        "esp": (17, lambda number: udp(51300 + number, 4500, esp(0x5E500000 + number, body[:16]))),
+    }
+    carriers = {
+        "ipv4": (0x0800, lambda protocol, payload: ipv4(protocol, payload, "10.60.0.1", "10.60.0.2")),
+        "ipv6": (0x86DD, lambda protocol, payload: ipv6(protocol, payload, "2001:db8:60::1", "2001:db8:60::2")),
+        "mpls": (0x8847, lambda protocol, payload: mpls([18000], ipv4(protocol, payload, "10.60.0.1", "10.60.0.2"))),
+    }
+    flow_sources = {"carried-ipv4": 0x0A3C0001, "carried-ipv6": 0x20010DB8006000000000000000000001,
+                    "user": 0x0A2D0107, "gre-inner": 0xAC170001, "esp": 0}
+    one_layer = {
+        "gtpu": {5: (8, 5, "carried"), 6: (0, 6, "user")},
+        "vxlan": {5: (8, 5, "carried"), 6: (8, 6, "carried")},
+        "gre": {5: (0, 5, "gre-inner"), 6: (0, 5, "gre-inner")},
+        "esp": {5: (0, 5, "esp"), 6: (0, 5, "esp")},
+    }
+    two_layers = {
+        "gtpu": {5: (8, 5, "carried"), 6: (8, 6, "carried")},
+        "vxlan": {5: (8, 5, "carried"), 6: (8, 6, "carried")},
+        "gre": {5: (8, 5, "carried"), 6: (0, 6, "gre-inner")},
+        "esp": {5: (8, 5, "carried"), 6: (0, 6, "esp")},
+    }
+    for number, (carrier, (protocol_type, carry)) in enumerate(carriers.items()):
+        for tunnel, (protocol, payload) in tunnels.items():
+            carried = carry(protocol, payload(number))
+            packet = ethernet(0x0800, ipv4(47, gre(protocol_type, carried, key=0x0600 + number),
+                                           "192.0.2.60", "192.0.2.61"))
+            beats = make_window(packet, tuser=number & 1)
+            label = f"gre-{carrier}-payload-{tunnel}"
+            wanted = (two_layers if carrier == "mpls" else one_layer)[tunnel]
+            for depth, (reason, layers, source) in wanted.items():
+                flow, _ = stack_flow.flow_truth(beats, depth)
+                # a carried header of protocol 47 has no ports
+                ended = int(source != "carried" or tunnel != "gre")
+                if source == "carried":
+                    source = "carried-ipv6" if carrier == "ipv6" else "carried-ipv4"
+                found = (flow["REASON"], flow["DEPTH"], flow["SRC_ADDR"], flow["PORTS"] or flow["ESP"])
+                if found != (reason, layers, flow_sources[source], ended):
+                    raise AssertionError(f"directed window {label} at {depth} stages: reason, depth, source and "
+                                         f"ports or ESP {found}, expected {(reason, layers, flow_sources[source], ended)}")
+            add(label, beats)
 
     # udp-encapsulated esp and ike
     spi = 0xC0FFEE01
@@ -590,7 +650,7 @@ def directed_set(stages):
 
 
 def workload_set(stages, count=3000):
-    cases = CaseSet("workload", stages)
+    cases = CaseSet("workload", stages, truth=True)
     rng = random.Random(3000)
 
     def ip_pair(version):
@@ -643,12 +703,12 @@ def workload_set(stages, count=3000):
             layers = [("eth", {}), ("ipv4", ip_pair(4)), ("udp", {"sport": 4500, "dport": 4500}),
                       ("esp", {"spi": rng.getrandbits(32) | 1})]
         packet = stack_bytes(layers, payload)
-        cases.add(label, make_window(packet, tuser=rng.getrandbits(1)))
+        cases.add(label, make_window(packet, tuser=rng.getrandbits(1)), layers)
     return cases
 
 
 def depth_set(stages, per_depth=12):
-    cases = CaseSet("depth", stages)
+    cases = CaseSet("depth", stages, truth=True)
     rng = random.Random(700 + stages)
     kinds = [(beats, tunnelled) for beats in (1, 2) for tunnelled in (False, True)]
     found = {(depth, kind): [] for depth in range(stages + 2) for kind in kinds}
@@ -666,7 +726,7 @@ def depth_set(stages, per_depth=12):
         if (depth, kind) not in found or len(found[(depth, kind)]) >= per_depth:
             continue
         name = "-".join(layer_name(layer) for layer in layers)
-        found[(depth, kind)].append((f"depth{depth}-{len(beats)}beat-{name}{note}", beats))
+        found[(depth, kind)].append((f"depth{depth}-{len(beats)}beat-{name}{note}", beats, layers))
         if all(len(bucket) >= per_depth for bucket in found.values()):
             break
     for depth in range(stages + 2):
@@ -799,8 +859,8 @@ def trace(beats, loaded):
         value = loaded.memories[stage - 1][index]
         fields = unpack(value, DESCRIPTOR_FIELDS)
         view = decap_model.header_view(data, offset)
-        step = {"stage": stage, "name": loaded.name(stage, index), "fields": fields, "view": view,
-                "flags": view[fields["FLAG_PLACE"]]}
+        step = {"stage": stage, "address": index, "name": loaded.name(stage, index), "fields": fields,
+                "view": view, "flags": view[fields["FLAG_PLACE"]]}
         steps.append(step)
         try:
             length, found_class, outcome, record = decap_model.parse_stage(value, data, valid_length,
@@ -1301,9 +1361,17 @@ def coverage_table(cases):
         print("  " + f"{name:20s}" + "".join(f"{value:>10}" for value in values))
 
 
+# the standard program leads GRE-carried labels to the outer stack, so the changed program leads them
+# to the inner label descriptors, which carry two of its reserved codes
+MALFORMED_CHANGES = ((program.CTX_INNER_MPLS, program.IP_BY_VERSION), (program.CTX_INNER_IP, program.IPV6_EXTENSION),
+                     (program.CTX_INNER_IP, program.IPV6_FRAGMENT), (program.CTX_INNER_MPLS, program.NO_MATCH),
+                     (program.CTX_TUNNEL_ETHERTYPE, program.BRIDGED_ETHERNET))
+
+
 def malformed_memory():
     memory = program.descriptors()
     with_field = program.with_field
+    memory[program.address(program.CTX_TUNNEL_ETHERTYPE, program.MPLS)] = program.INNER_MPLS_LABEL
     memory[program.address(program.CTX_INNER_MPLS, program.IP_BY_VERSION)] = with_field(
         program.INNER_IP_BY_VERSION, "TERMINAL", 3)
     memory[program.address(program.CTX_INNER_IP, program.IPV6_EXTENSION)] = with_field(
@@ -1474,6 +1542,12 @@ def malformed_set(stages):
     add("mpls1-ipv6-udp-source-4500-ike", make_window(ethernet(0x8847, mpls([77], ipv6(
         17, udp(4500, 33000, ike(body))))), tuser=1))
 
+    # every changed descriptor is read by some window
+    read = {step["address"] for _, beats in cases.cases for step in trace(beats, cases.program)}
+    unread = [f"{program.address(*place):#04x}" for place in MALFORMED_CHANGES if program.address(*place) not in read]
+    if unread:
+        raise AssertionError(f"malformed set: no window reads the changed descriptors at {', '.join(unread)}")
+
     # the changes for EtherType 0x0011 must leave every window above as it was
     for index, (label, beats) in enumerate(cases.cases):
         if cases.record(beats, before) != cases.record(beats):
@@ -1519,6 +1593,24 @@ def write_set(cases, folder):
         with open(os.path.join(folder, name), "w") as handle:
             handle.write(text)
     return records
+
+
+def truth_differences(cases, records):
+    found = []
+    for index, ((label, _), record, flow) in enumerate(zip(cases.cases, records, cases.truths)):
+        changed = stack_flow.differences(decode_record(record), flow)
+        if changed:
+            found.append((cases.name, index, label, changed, flow))
+    return found
+
+
+def show_differences(found, limit=12):
+    for name, index, label, changed, flow in found[:limit]:
+        fields = ", ".join(f"{field} {value:#x} (truth {wanted:#x})" for field, value, wanted in changed)
+        print(f"  {name} window {index} ({label}): {fields}")
+        print(f"    truth: {stack_flow.describe(flow)}")
+    if len(found) > limit:
+        print(f"  and {len(found) - limit} more")
 
 
 def summary(name, cases, records):
@@ -1706,6 +1798,7 @@ def main():
     stages = arguments.stages
     depth_cases, depth_coverage = depth_set(stages)
     shifted_missing = {}
+    untrue = []
 
     def shifted_set(stages):
         cases, missing = shifted_random_set(stages, 1)
@@ -1725,11 +1818,17 @@ def main():
         cases = builders[name]()
         records = write_set(cases, os.path.join(arguments.out, name))
         summary(name, cases, records)
+        if cases.truths is not None:
+            untrue += truth_differences(cases, records)
         if name.startswith("random"):
             coverage_table(cases)
     with open(os.path.join(arguments.out, "README.rst"), "w") as handle:
         handle.write(f"These case sets are generated by ``python3 model/gen_cases.py --stages {stages} "
                      "--out tests/cases`` and must not be edited by hand.\n")
+    if untrue:
+        print(f"{len(untrue)} windows of known stacks differ from the flow that the specification gives:")
+        show_differences(untrue)
+        return 1
     if shifted_missing:
         print("random1 misses its quota for: " + ", ".join(f"{feature} ({count})"
                                                          for feature, count in shifted_missing.items()))

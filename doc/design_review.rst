@@ -300,7 +300,8 @@ its first synthesis, which gave rows D1 to D9.
      - serious
      - The die is 4:1, the core height a whole number of 2.16 um steps, and
        the margins take up the rounding. The outline (388.80 x 97.20 um) is a
-       goal of the derivative's configuration from its first synthesis on.
+       goal of the derivative's configuration from its first synthesis on, and
+       of its locked limits from release 1.2.
      - the floorplan check's outline item and the die goal of the whole
        sign-off run (run 015)
    * - D2
@@ -352,8 +353,8 @@ its first synthesis, which gave rows D1 to D9.
    * - D7
      - CI and ``make signoff`` had no budget for a second full-size design.
      - serious
-     - CI runs the derivative's bench only. ``make signoff`` runs the three
-       released configurations side by side and the derivative's after them.
+     - CI runs the derivative's bench only. ``make signoff`` runs the four
+       configurations with as many whole runs side by side as memory allows.
      - CI time and ``make signoff``'s time and peak memory (run 015)
    * - D8
      - Six stage columns leave about 28 um each, and descriptor macros back to
@@ -367,3 +368,65 @@ its first synthesis, which gave rows D1 to D9.
      - minor
      - The derivative's locked limits set the size ratio to 1.0.
      - the size item of the whole sign-off run (run 015)
+
+The review of what landed as release 1.2's first part added rows P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - GTP-U carried by GRE (IPv4, GRE, IPv4, UDP 2152, GTP-U, IPv4) ended at
+       the carried IPv4 header and gave the tunnel's tuple as the flow with
+       reason 0. VXLAN, GRE and ESP inside a GRE-carried IP header were missed
+       the same way, in the released databases' program too.
+     - serious
+     - The standard program addresses what GRE carries with the outer
+       descriptors, so it is walked as a captured packet is, and a chain that
+       is too short flags it with reason 8. The RTL and the layouts are
+       unchanged.
+     - directed windows of GTP-U, VXLAN, GRE and ESP inside GRE-carried IPv4,
+       IPv6 and MPLS at five and six stages, and the flow-truth check (P2)
+   * - P2
+     - The model walks the same program as the RTL, so a program fault gives
+       the same wrong record in both and the bench passes.
+     - serious
+     - The case generator works out the flow that the specification defines
+       from each stack that it builds, without the program, and every record
+       is checked against it. Every stack shape of the generator's grammar up
+       to eight layers is enumerated at five and six stages.
+     - ``make flow-truth`` (the model on 38,599 shapes and the known sets) and
+       ``make flow-truth-rtl`` (one window of every shape on both chains) in
+       CI, seen failing on the program of commit 999ef06 (run 016)
+   * - P3
+     - The control mutant that inverts the reset value of
+       ``u_ingress.hold_b_valid`` survives every draw and was called
+       unobservable without proof.
+     - minor
+     - No test shows it at a port: the extra write of the held beat into bank
+       B after reset lands in an entry that is written again before any read.
+       A sequential proof from reset is tried, and the mutant stays a listed
+       miss until it closes. Neither the design nor the draw changes.
+     - ``formal/mutant_proof.sh`` (run 016)
+   * - P4
+     - The derivative had no hand-off views, and its footprint differs from
+       release 1.0's.
+     - serious
+     - ``make slice6-views`` writes the released databases' set of views, and
+       the integration notes give the derivative's outline, pins, bumps, power
+       and slice pitch.
+     - ``make slice6-views`` in ``make signoff``, its view checks (run 016),
+       and the integration notes, section Six-stage derivative
+   * - P5
+     - The lock check was not applicable in the clean-checkout runs, which had
+       no locked copy beside them.
+     - minor
+     - The release run's clean checkout stands beside a copy of the locked
+       files, so that the lock check compares them, and every run of ``make
+       signoff`` has the release bars.
+     - the lock item of every configuration in the release run (run 017)

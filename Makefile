@@ -129,14 +129,14 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # continuous integration: the function checks of the released design, of release 1.1 and of the
-# six-stage derivative (its bench only), the flow truth of the standard program, the flow through
-# detailed placement, equivalence of its netlist with the RTL, the early sign-off run on its DEF,
-# and the project's own checks
+# six-stage derivative (its bench only), the flow truth of the standard program, the proof of the
+# equivalent control mutant, the flow through detailed placement, equivalence of its netlist with
+# the RTL, the early sign-off run on its DEF, and the project's own checks
 SIGNOFF_CONFIG = signoff/decap_slice.toml
 PLACED_DEF = $(FLOW_DIR)/detail/$(TOP).def
 
-ci: function function-keys function-slice6 flow-truth flow-truth-rtl placed equivalence early checks selftest xcheck \
-  scan-shift sim-selftest
+ci: function function-keys function-slice6 flow-truth flow-truth-rtl mutant-proof placed equivalence early checks \
+  selftest xcheck scan-shift sim-selftest
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
@@ -233,6 +233,16 @@ xcheck-netlist:
 
 sim-selftest:
 	bash scripts/sim_selftest.sh $(SCAN_NETLIST) $(XCHECK_NETLIST)
+
+# the surviving control mutant of hold_b_valid against the rtl, and the same proof on a mutant of
+# that register that a port shows, which must end with a counterexample (exit status 1)
+.PHONY: mutant-proof mutant-proof-selftest
+
+mutant-proof:
+	bash formal/mutant_proof.sh hold_b_reset build/mutant_proof/hold_b_reset
+
+mutant-proof-selftest:
+	bash formal/mutant_proof.sh hold_b_drain build/mutant_proof/hold_b_drain; test $$? -eq 1
 
 # kit-update eco on a copy of the signed-off database, with the banned cells and the raised wire
 # capacitance read from the installed kit at run time

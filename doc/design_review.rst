@@ -410,9 +410,11 @@ The review of what landed as release 1.2's first part added rows P1 to P5.
      - minor
      - No test shows it at a port: the extra write of the held beat into bank
        B after reset lands in an entry that is written again before any read.
-       A sequential proof from reset is tried, and the mutant stays a listed
-       miss until it closes. Neither the design nor the draw changes.
-     - ``formal/mutant_proof.sh`` (run 016)
+       A sequential proof from reset shows every output of ``ingress_fifo``
+       equal to the RTL's at every cycle, so it is recorded as an equivalent
+       mutant. Neither the design nor the draw changes.
+     - ``make mutant-proof`` in CI, and ``make mutant-proof-selftest``, which
+       finds a counterexample for a mutant that a port shows (run 016)
    * - P4
      - The derivative had no hand-off views, and its footprint differs from
        release 1.0's.

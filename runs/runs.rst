@@ -188,3 +188,15 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 380.16 x 95.04 / 388.80 x 97.20
      - 70,693 / 72,198 / 81,944
+   * - `016 <016-gre-overlay-and-flow-truth.rst>`_
+     - 9920095
+     - 5 / 6
+     - program change for GRE, flow truth failing on the old program and passing on the new,
+       the derivative's views, the proof of the equivalent control mutant; no layout changed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 388.80 x 97.20
+     - 81,944

@@ -526,7 +526,8 @@ and ``slice6/tb.patch`` makes the three testbenches instantiate
 ``decap_slice6``. The cases are generated at six stages in the copy, and
 ``slice6/design.json`` describes it. The frozen RTL, ``eco/`` and the flow as
 the released databases use it are left as they are, and ``make signoff``
-compares the DEF files of runs 007, 008 and 012 with their recorded checksums.
+compares the DEF files of runs 007, 008 and 012, and the derivative's of run 015, with their
+recorded checksums.
 
 The layout settings of the derivative are in ``flow/slice6.tcl``, which the
 flow reads when the make variable ``FLOW_VARIANT`` names it. The kit update is

@@ -200,3 +200,15 @@ extracted parasitics and hold at the fast corner.
      - n/a
      - 388.80 x 97.20
      - 81,944
+   * - `017 <017-release-1.2.rst>`_
+     - d73d5a7
+     - 5 / 6
+     - ``make signoff`` from a clean checkout beside the locked files, ``--release`` on the four
+       configurations, SIGNOFF PASS on all four
+     - +15.4 / +10.8 / +2.1 / +23.9
+     - 0
+     - +0.9 / +1.8 / +0.9 / +10.5
+     - 0
+     - 0
+     - 380.16 x 95.04 / 388.80 x 97.20
+     - 70,693 / 72,198 / 81,944

@@ -154,6 +154,12 @@ GiB for all of them together. The machine's 47 GiB were in use at the peak, and 
 held up to 21.6 GiB more (68.7 GiB in use in all, sampled every 10 s). The load stood at 15
 to 27 on 15 cores, so each run took 20 to 26 minutes longer than in the pairs of run 015.
 
+CI
+--
+
+From a clean clone of commit e4923d9, with an empty home folder and nothing else running,
+``bash .ci/run`` passed in 20 minutes 21 seconds, with the flow truth and the mutant proof.
+
 Not checked
 -----------
 

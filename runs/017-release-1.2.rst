@@ -154,6 +154,16 @@ GiB for all of them together. The machine's 47 GiB were in use at the peak, and 
 held up to 21.6 GiB more (68.7 GiB in use in all, sampled every 10 s). The load stood at 15
 to 27 on 15 cores, so each run took 20 to 26 minutes longer than in the pairs of run 015.
 
+Mutant draw with another seed
+-----------------------------
+
+After the run, ``--only lock,design,bench,coverage,mutants --seed 3`` on the working copy at
+commit 8852de7, whose sources and cases are those of the release commit, caught 30 of 30
+mutants and 19 of 20 control mutants on each of ``decap_slice``, ``decap_slice_keys`` and
+``decap_slice6``. The one survivor in each draw is the inverted reset value of
+``u_ingress.hold_b_valid``, which run 016 proves equivalent. The command set aside three
+mutants in each draw, on clock-gate and SRAM enables, and found one data mutant equivalent.
+
 CI
 --
 
@@ -163,5 +173,4 @@ From a clean clone of commit e4923d9, with an empty home folder and nothing else
 Not checked
 -----------
 
-* The ``--seed 3`` mutant draws were not repeated on the new cases.
 * No whole run without the release bars was made on this commit.

@@ -89,7 +89,7 @@ module ingress_miter (
       (u_reference.hold_b_valid && u_reference.hold_b_address == 6'(entry));
   end
 
-  // helper invariants
+  // auxiliary invariants
   always_comb begin
     if (started) begin
       assert (open_windows <= 7'd64 && live_windows <= open_windows &&
@@ -208,7 +208,7 @@ module ingress_miter (
     assert (bank_b_same || ((reset || reset_before) && !reference_writes));
   end
 
-  // helper invariants
+  // auxiliary invariants
   always_comb begin
     assert (state_same);
     assert (`SAME(hold_b_valid) || (u_mutant.hold_b_valid && reset_before &&

@@ -1,5 +1,10 @@
 source flow/settings.tcl
 
+# a derivative's synthesis settings
+if {[info exists ::env(FLOW_VARIANT)] && [file exists flow/$::env(FLOW_VARIANT)_synth.tcl]} {
+  source flow/$::env(FLOW_VARIANT)_synth.tcl
+}
+
 set top $::env(TOP)
 set out_dir $::env(STAGE_DIR)
 set_thread_count $threads
@@ -34,6 +39,12 @@ foreach cell [get_cells -hierarchical *] {
 }
 if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
+}
+
+# clock gates on register enables, where the settings ask for them; their test enables are tied
+# low here and joined to scan_en with the chains
+if {[info exists clock_gate_min_bits]} {
+  set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -not_behind_gates
 }
 
 synthesize -stages $out_dir/stages

@@ -21,3 +21,8 @@ prove_equal = bash tools/equiv.sh $(1) $(2)
 # $(call simulate,FILES,TOP,PLUSARGS): runs a testbench in four states from an unknown start, with
 # the kit's cell models untimed, and exits non-zero on a failed check
 simulate = $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 4 --build-threads 4 $(3)
+
+# $(call simulate_activity,FILES,TOP,SAIF,SCOPE,PLUSARGS): the same, writing the switching
+# activity under SCOPE in SAIF
+simulate_activity = $(SIM) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 4 --build-threads 4 \
+  --activity $(3) --activity-scope $(4) $(5)

@@ -234,6 +234,29 @@ xcheck-netlist:
 sim-selftest:
 	bash scripts/sim_selftest.sh $(SCAN_NETLIST) $(XCHECK_NETLIST)
 
+# power of a stage's database on the bench's workload, for judging a measure before a sign-off
+# run: the stage's netlist is simulated on the workload, from the folder that holds the bench's
+# cases, and the layout timer reads that activity (flow/power.tcl)
+POWER_STAGE ?= final
+POWER_DIR = $(SIM_DIR)/power_$(POWER_STAGE)
+BENCH_DIR ?= .
+BENCH_TB ?= tb/decap_slice_tb.sv
+
+.PHONY: stage-power
+stage-power:
+	@test -s $(FLOW_DIR)/$(POWER_STAGE)/$(TOP).v || { echo "FAIL power: no netlist of stage $(POWER_STAGE)"; exit 1; }
+	@mkdir -p $(POWER_DIR)
+	bash scripts/cell_models.sh $(SIM_DIR)/cells
+	printf '%s\n' "-f $(abspath $(SIM_DIR))/cells/cells.f" $(abspath $(MODEL_FILES) \
+	  $(FLOW_DIR)/$(POWER_STAGE)/$(TOP).v $(BENCH_DIR)/$(BENCH_TB)) > $(POWER_DIR)/files.f
+	cd $(BENCH_DIR) && $(call simulate_activity,$(abspath $(POWER_DIR))/files.f,decap_slice_tb,\
+	  $(abspath $(POWER_DIR))/workload.saif,decap_slice_tb.dut,+test=workload) > $(abspath $(POWER_DIR))/sim.log 2>&1
+	@grep -q "^BENCH PASS" $(POWER_DIR)/sim.log || { echo "FAIL power: the workload failed on the netlist"; exit 1; }
+	POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_DIR)/workload.saif POWER_SCOPE=decap_slice_tb/dut \
+	  POWER_OUT=$(POWER_DIR)/power.rpt $(call place_and_route,flow/power.tcl) > $(POWER_DIR)/power.log 2>&1 || \
+	  { tail -n 20 $(POWER_DIR)/power.log; exit 1; }
+	cat $(POWER_DIR)/power.rpt
+
 # the surviving control mutant of hold_b_valid against the rtl, and the same proof on a mutant of
 # that register that a port shows, which must end with a counterexample (exit status 1)
 .PHONY: mutant-proof mutant-proof-selftest
@@ -545,6 +568,11 @@ named-paths: detail
 
 slice6-paths: slice6-src eco-kit
 	$(SLICE6_FLOW) named-paths
+
+# the derivative's power on the workload at a stage (POWER_STAGE, final by default)
+slice6-power:
+	$(SLICE6_FLOW) stage-power BENCH_DIR=$(SLICE6_SRC)
+.PHONY: slice6-power
 
 # feed points of the derivative's own bump map, laid out on its outline by the same rule
 slice6-bumps: slice6-placed

@@ -267,6 +267,16 @@ mutant-proof:
 mutant-proof-selftest:
 	bash formal/mutant_proof.sh hold_b_drain build/mutant_proof/hold_b_drain; test $$? -eq 1
 
+# the derivative's gated sram clocks against the release's wrappers, and the same proof on a
+# variant whose descriptor gate opens only for writes, which must end with a counterexample
+.PHONY: sram-gate-proof sram-gate-proof-selftest
+
+sram-gate-proof:
+	bash formal/sram_gate_proof.sh patch build/sram_gate_proof/patch
+
+sram-gate-proof-selftest:
+	bash formal/sram_gate_proof.sh wrong build/sram_gate_proof/wrong; test $$? -eq 1
+
 # kit-update eco on a copy of the signed-off database, with the banned cells and the raised wire
 # capacitance read from the installed kit at run time
 ECO_DIR ?= build/eco

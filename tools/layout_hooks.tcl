@@ -12,3 +12,12 @@ proc hook_global_route {} {
   global extraction_rules
   set_extraction_rules_file $extraction_rules
 }
+
+# the hold repair on extracted wires pads ends that already meet its margin, unless a derivative
+# asks for the margin alone
+proc options_routed_hold {} {
+  global routed_hold_exact
+  if {[info exists routed_hold_exact] && $routed_hold_exact} {
+    return -hold_missed_only
+  }
+}

@@ -13,7 +13,8 @@ export FLOW_VARIANT
 VARIANT_SETTINGS = $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT).tcl $(VARIANT_INPUTS))
 FLOW_SETTINGS = flow/settings.tcl flow/common.tcl constraints/func.sdc tools/tools.mk tools/layout_hooks.tcl \
   $(VARIANT_SETTINGS)
-SYNTH_INPUTS = design.json $(RTL_FILES) $(MODEL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl constraints/func.sdc tools/tools.mk
+SYNTH_INPUTS = design.json $(RTL_FILES) $(MODEL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl constraints/func.sdc tools/tools.mk \
+  $(wildcard flow/$(FLOW_VARIANT)_synth.tcl)
 FLOORPLAN_INPUTS = $(FLOW_DIR)/synth/$(TOP).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_replace.tcl flow/grid.tcl $(FLOW_SETTINGS)
 PLACE_INPUTS = $(FLOW_DIR)/floorplan/$(TOP).odb flow/place.tcl $(FLOW_SETTINGS)
@@ -23,7 +24,11 @@ UNITS_INPUTS = $(FLOW_DIR)/synth/$(TOP).v flow/units.tcl $(FLOW_SETTINGS)
 PICTURE_INPUTS = $(FLOW_DIR)/detail/$(TOP).def flow/picture.tcl flow/settings.tcl
 CTS_INPUTS = $(FLOW_DIR)/detail/$(TOP).odb flow/cts.tcl $(FLOW_SETTINGS)
 ROUTE_INPUTS = $(FLOW_DIR)/cts/$(TOP).odb flow/route.tcl $(FLOW_SETTINGS)
-FINAL_INPUTS = $(FLOW_DIR)/route/$(TOP).odb flow/final.tcl $(FLOW_SETTINGS)
+# a derivative can put a recovery stage between routing and the final database
+FINAL_SOURCE ?= route
+export FINAL_SOURCE
+RECOVER_INPUTS = $(FLOW_DIR)/route/$(TOP).odb flow/recover.tcl constraints/shift.sdc $(FLOW_SETTINGS)
+FINAL_INPUTS = $(FLOW_DIR)/$(FINAL_SOURCE)/$(TOP).odb flow/final.tcl $(FLOW_SETTINGS)
 GDS_INPUTS = $(FLOW_DIR)/final/$(TOP).def flow/gds.py flow/settings.tcl
 ROUTE_PICTURE_INPUTS = $(FLOW_DIR)/route/$(TOP).def flow/picture.tcl flow/settings.tcl
 VIEW_DIR = build/views
@@ -68,6 +73,7 @@ $(eval $(call stamp,units,$(UNITS_INPUTS)))
 $(eval $(call stamp,picture,$(PICTURE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,recover,$(RECOVER_INPUTS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS)))
 $(eval $(call stamp,gds,$(GDS_INPUTS)))
 $(eval $(call stamp,route_picture,$(ROUTE_PICTURE_INPUTS)))
@@ -519,7 +525,7 @@ include flow/banned_trial.mk
 SLICE6_DIR ?= build/slice6
 SLICE6_SRC = $(SLICE6_DIR)/src
 SLICE6_CONFIG = signoff/decap_slice6.toml
-SLICE6_PATCHES = slice6/rtl.patch slice6/tb.patch
+SLICE6_PATCHES = slice6/rtl.patch slice6/tb.patch slice6/sram_gate.patch
 SLICE6_CASES = cd $(SLICE6_SRC) && python3 model/gen_cases.py --stages 6 --out tests/cases
 SLICE6_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("slice6/design.json"))["files"]))')
 
@@ -546,8 +552,8 @@ function-slice6: slice6-src eco-kit
 # settings file
 export KIT_UPDATE_DIR := $(ECO_DIR)/kit
 SLICE6_FLOW = $(MAKE) TOP=decap_slice6 FLOW_DIR=$(SLICE6_DIR)/flow VIEW_DIR=$(SLICE6_DIR)/views \
-  SIM_DIR=$(SLICE6_DIR)/sim FLOW_VARIANT=slice6 RTL_FILES="$(SLICE6_RTL_FILES)" \
-  VARIANT_INPUTS="$(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules"
+  SIM_DIR=$(SLICE6_DIR)/sim FLOW_VARIANT=slice6 RTL_FILES="$(SLICE6_RTL_FILES)" FINAL_SOURCE=recover \
+  VARIANT_INPUTS="$(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules slice6/pins_1.2.tcl"
 
 .PHONY: slice6 slice6-synth slice6-placed slice6-views
 
@@ -567,9 +573,14 @@ slice6-views: slice6
 signoff-slice6:
 	$(measure) signoff run $(SLICE6_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/slice6
 
-own-checks-slice6: slice6
+own-checks-slice6: slice6 slice6-footprint
 	$(SLICE6_FLOW) own-checks SCAN_TB=$(SLICE6_SRC)/tb/scan_shift_tb.sv XCHECK_TB=$(SLICE6_SRC)/tb/xcheck_tb.sv
 	python3 scripts/hold_buffers.py $(SLICE6_DIR)/flow/final/decap_slice6.def
+
+# the revision's outline and pin shapes against release 1.2's, which the chip is laid out for
+slice6-footprint: slice6-views
+	python3 scripts/lef_footprint.py slice6/footprint_1.2.txt $(SLICE6_DIR)/views/decap_slice6.lef
+.PHONY: slice6-footprint
 
 # the paths that the derivative's review names, at placement with the wire estimate
 .PHONY: named-paths slice6-paths

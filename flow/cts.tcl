@@ -60,12 +60,20 @@ detailed_placement
 set_wire_rc -clock -layer $clock_wire_layer
 
 # the srams are taken off their clock nets while the trees are built, because the tree builder
-# would put them on a macro tree of their own, clocked apart from their registers
+# would put them on a macro tree of their own, clocked apart from their registers. An sram behind
+# its own clock gate keeps the gate, which comes off the clock net in its place.
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  lappend srams [list $inst [[$pin getNet] getName]]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+    set pin [$gate findITerm CLK]
+  } else {
+    set gate NULL
+  }
+  lappend srams [list $inst [[$pin getNet] getName] $gate]
   $pin disconnect
 }
 
@@ -74,13 +82,13 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 
 # srams on the register tree
-# each sram gets a buffer at its clock pin, fed from the free-running net that brings it
-# closest to the mean arrival at the registers, with each micron of wire to that net counted
-# as sram_wire_weight ps. The best nets by estimate are tried and measured, because the new
-# load slows the net it joins.
+# each sram gets a buffer at its clock pin, or has its clock gate moved there, fed from the
+# free-running net that brings it closest to the mean arrival at the registers, with each micron
+# of wire to that net counted as sram_wire_weight ps. The best nets by estimate are tried and
+# measured, because the new load slows the net it joins.
 set sram_index 0
 foreach entry $srams {
-  lassign $entry inst net_name
+  lassign $entry inst net_name gate
   foreach clock [all_clocks] {
     if {[get_full_name [get_property $clock sources]] eq $net_name} break
   }
@@ -94,7 +102,7 @@ foreach entry $srams {
 
   set pin [$inst findITerm clk]
   lassign [center $pin] pin_x pin_y
-  set ranked {}
+  set reach {}
   foreach candidate $buffers {
     set net [[[lindex $candidate 0] findITerm Y] getNet]
     set distance ""
@@ -105,30 +113,54 @@ foreach entry $srams {
         set distance $length
       }
     }
+    lappend reach [list $candidate $net $distance]
+  }
+
+  if {$gate eq "NULL"} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "clkbuf_sram_$sram_index"]
+    set leaf_net [odb::dbNet_create $block "clknet_sram_$sram_index"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    $pin connect $leaf_net
+    set clock_input [$buffer findITerm A]
+  } else {
+    set buffer $gate
+    set clock_input [$gate findITerm CLK]
+    if {[info exists sram_gate_cell]} {
+      $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    }
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  # a gate is slower than the tree's buffers, so its own delay from the nearest net is the estimate
+  if {$gate ne "NULL"} {
+    $clock_input connect [lindex [lsort -real -index 2 $reach] 0 1]
+    estimate_parasitics -placement
+    set stage [expr {[rise_arrival [get_pins [$inst getName]/clk]] - [rise_arrival [get_pins [$gate getName]/CLK]]}]
+    $clock_input disconnect
+  }
+
+  set ranked {}
+  foreach entry $reach {
+    lassign $entry candidate net distance
     set arrival [expr {[rise_arrival [get_pins [[lindex $candidate 0] getName]/Y]] + $stage}]
     lappend ranked [list [expr {abs($arrival - $target) + $sram_wire_weight * $distance}] $net $distance]
   }
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "clkbuf_sram_$sram_index"]
-  set leaf_net [odb::dbNet_create $block "clknet_sram_$sram_index"]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm Y] connect $leaf_net
-  $pin connect $leaf_net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
   set best ""
   foreach choice [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_trials - 1}]] {
     lassign $choice estimate net distance
-    [$buffer findITerm A] connect $net
+    $clock_input connect $net
     estimate_parasitics -placement
     set arrival [rise_arrival [get_pins [$inst getName]/clk]]
     set cost [expr {abs($arrival - $target) + $sram_wire_weight * $distance}]
     if {$best eq "" || $cost < $best_cost} {
       lassign [list $net $cost $distance $arrival] best best_cost best_distance best_arrival
     }
-    [$buffer findITerm A] disconnect
+    $clock_input disconnect
   }
-  [$buffer findITerm A] connect $best
+  $clock_input connect $best
   puts [format "sram %s on %s, %.1f um away, arrival %.1f ps against %.1f ps at the registers" \
     [$inst getName] [$best getName] $best_distance $best_arrival $target]
   incr sram_index
@@ -153,6 +185,7 @@ if {[info exists gates_at_mean]} {
     set gate [$block findInst $gate_name]
     set clock_pin [$gate findITerm CLK]
     set gated_net [[$gate findITerm GCLK] getNet]
+
     set nets [concat [list $gated_net] [lmap entry [free_running_buffers $gated_net] {
       [[lindex $entry 0] findITerm Y] getNet
     }]]
@@ -189,20 +222,81 @@ if {[info exists gates_at_mean]} {
     set best $original
     set best_cost [expr {abs($before - $target)}]
     set best_arrival $before
-    foreach choice [lrange [lsort -real -index 0 $ranked] 0 [expr {2 * $sram_trials - 1}]] {
-      lassign $choice estimate net distance
-      $clock_pin disconnect
-      $clock_pin connect $net
-      estimate_parasitics -placement
-      set arrival [sinks_mean]
-      set cost [expr {abs($arrival - $target)}]
-      puts [format "gate %s on %s, %.1f um away: registers at %.1f ps" $gate_name [$net getName] $distance $arrival]
-      if {$cost < $best_cost} {
-        lassign [list $net $cost $arrival] best best_cost best_arrival
+
+    # a derivative can give the gate a tap: up to gate_tap_depth clock buffers in a row beside the
+    # driver of the net that it joins, the last of which drives the wire to the gate, so that a
+    # net far up the tree takes one buffer's load and not the wire's, and the row sets the delay.
+    # Every free-running net is then tried, by its measured arrival.
+    if {[info exists gate_tap_depth] && $gate_tap_depth > 0} {
+      set taps {}
+      set tap_nets {}
+      for {set depth 1} {$depth <= $gate_tap_depth} {incr depth} {
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "clkbuf_tap_${depth}_[$gate getName]"]
+        set tap_net [odb::dbNet_create $block "clknet_tap_${depth}_[$gate getName]"]
+        $tap_net setSigType CLOCK
+        [$tap findITerm Y] connect $tap_net
+        lappend taps $tap
+        lappend tap_nets $tap_net
       }
+      proc tap_row {depth net} {
+        upvar taps taps tap_nets tap_nets clock_pin clock_pin
+        foreach tap $taps {
+          [$tap findITerm A] disconnect
+          $tap setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+          $tap setPlacementStatus PLACED
+        }
+        $clock_pin disconnect
+        set feed $net
+        for {set index 0} {$index < $depth} {incr index} {
+          [[lindex $taps $index] findITerm A] connect $feed
+          set feed [lindex $tap_nets $index]
+        }
+        $clock_pin connect $feed
+      }
+      set best_row ""
+      foreach choice $ranked {
+        lassign $choice estimate net distance
+        for {set depth 1} {$depth <= $gate_tap_depth} {incr depth} {
+          tap_row $depth $net
+          estimate_parasitics -placement
+          set arrival [sinks_mean]
+          puts [format "gate %s on %s through %d taps: registers at %.1f ps" $gate_name [$net getName] $depth $arrival]
+          set cost [expr {abs($arrival - $target)}]
+          if {$cost < $best_cost} {
+            lassign [list $net $cost $arrival [list $depth $net]] best best_cost best_arrival best_row
+          }
+          if {$arrival > $target} break
+        }
+      }
+      if {$best_row ne ""} {
+        tap_row {*}$best_row
+        set unused [lrange $taps [lindex $best_row 0] end]
+      } else {
+        $clock_pin disconnect
+        $clock_pin connect $original
+        set unused $taps
+      }
+      foreach tap $unused {
+        set net [[$tap findITerm Y] getNet]
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $net
+      }
+    } else {
+      foreach choice [lrange [lsort -real -index 0 $ranked] 0 [expr {2 * $sram_trials - 1}]] {
+        lassign $choice estimate net distance
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        set arrival [sinks_mean]
+        set cost [expr {abs($arrival - $target)}]
+        puts [format "gate %s on %s, %.1f um away: registers at %.1f ps" $gate_name [$net getName] $distance $arrival]
+        if {$cost < $best_cost} {
+          lassign [list $net $cost $arrival] best best_cost best_arrival
+        }
+      }
+      $clock_pin disconnect
+      $clock_pin connect $best
     }
-    $clock_pin disconnect
-    $clock_pin connect $best
     estimate_parasitics -placement
     puts [format "gate %s on %s: %d registers at %.1f ps, %.1f ps before, against %.1f ps at all registers" \
       $gate_name [$best getName] [llength $sinks] $best_arrival $before $target]

@@ -1,6 +1,10 @@
 set ::clock_tree_built 1
 source flow/common.tcl
-open_stage route 1
+set source_stage route
+if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
+  set source_stage $::env(FINAL_SOURCE)
+}
+open_stage $source_stage 1
 
 check_placement -verbose
 check_supplies 0

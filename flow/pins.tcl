@@ -29,9 +29,34 @@ if {$stream_high - $stream_low < $stream_span} {
   error "the west edge is too short for its pins"
 }
 
-set_io_pin_constraint -pin_names $control_pins -region [format "left:%.2f-%.2f" [expr {$die_height - $control_span}] $die_height]
-set_io_pin_constraint -pin_names $stream_pins -region [format "left:%.2f-%.2f" $stream_low $stream_high]
-set_io_pin_constraint -pin_names $test_pins -region [format "left:0-%.2f" $test_span]
-set_io_pin_constraint -pin_names $east_pins -region right:*
-place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-  -exclude top:* -exclude bottom:*
+# a derivative that must drop into an earlier revision's place names that revision's pin shapes,
+# since the placer's choice follows the netlist
+if {[info exists fixed_pins]} {
+  source $fixed_pins
+  set tech [ord::get_db_tech]
+  foreach {name layer x1 y1 x2 y2} $pin_shapes {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "$fixed_pins: no port $name"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+  }
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[llength [$bterm getBPins]] != 1 || [[lindex [$bterm getBPins] 0] getPlacementStatus] ne "PLACED"} {
+      error "$fixed_pins: port [$bterm getName] is not placed"
+    }
+  }
+} else {
+  set_io_pin_constraint -pin_names $control_pins -region [format "left:%.2f-%.2f" [expr {$die_height - $control_span}] $die_height]
+  set_io_pin_constraint -pin_names $stream_pins -region [format "left:%.2f-%.2f" $stream_low $stream_high]
+  set_io_pin_constraint -pin_names $test_pins -region [format "left:0-%.2f" $test_span]
+  set_io_pin_constraint -pin_names $east_pins -region right:*
+  place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+    -exclude top:* -exclude bottom:*
+}

@@ -41,7 +41,7 @@ foreach corner $corners {
 }
 global_route -start_incremental
 with_test_ports_free {
-  repair_timing -hold -hold_margin $routed_hold_margin
+  repair_timing -hold -hold_margin $routed_hold_margin {*}[tool_options routed_hold]
 }
 detailed_placement
 global_route -end_incremental

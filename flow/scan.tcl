@@ -86,6 +86,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts "scan: $lockups lockup latches"
 
+# clock gates that synthesis put on register enables have their test enable tied low, so those in
+# front of scan flops take scan_en and open in shift; the srams' gates keep theirs
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set tie_net [$test_enable getNet]
+  if {$tie_net eq "NULL" || $tie_net eq $scan_en_net} continue
+  set tie [$tie_net getFirstOutput]
+  if {$tie eq "NULL" || ![string match TIELO* [[[$tie getInst] getMaster] getName]]} continue
+  set scan_loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getInst] findITerm SI] ne "NULL"} {
+      incr scan_loads
+    }
+  }
+  if {!$scan_loads} continue
+  $test_enable disconnect
+  $test_enable connect $scan_en_net
+  incr opened
+  if {[llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy [$tie getInst]
+    odb::dbNet_destroy $tie_net
+  }
+}
+puts "scan: $opened clock gates take scan_en"
+
 # scan_en is freed of its case analysis while the design is repaired, so that its fanout to
 # every flop and clock gate gets a buffer tree
 unset_case_analysis [get_ports scan_en]

@@ -19,6 +19,9 @@ set fixed_outline {388.8 97.2 380.16 92.88}
 # descriptor srams three strap pitches apart, each with a channel of its own
 set descriptor_pitch [expr {3 * $bump_strap_pitch}]
 
+# pins exactly where release 1.2 has them, so that the revision drops into its place
+set fixed_pins slice6/pins_1.2.tcl
+
 # placement
 # the two flops of each reset synchronizer beside their reset pin, with the register that
 # drives the synchronized reset left where its fanout pulls it
@@ -40,3 +43,32 @@ set kept_port_buffers {rst_n s_axil_aresetn}
 # scaled by the early and late derates of the constraints (0.95 / 1.05).
 set gates_at_mean {u_ingress.u_input_gate.u_cell}
 set gate_arrival_ratio [expr {0.95 / 1.05}]
+
+# the srams' clock gates drive a 25 ff clock pin and its wire at the clock buffers' slew, for
+# which the gate that synthesis keeps (x1) is far too weak, and more nets are tried for each,
+# since a gate's delay differs from the buffers' that the ranking estimate assumes
+set sram_gate_cell ICGx4_ASAP7_75t_L
+set sram_trials 6
+
+# the stream input register's gate joins the tree through a row of up to three tap buffers beside
+# a tree node, because its 66 um of wire from the nearest leaf net put its 586 registers 21 ps
+# past the target at FF, about 600 more hold buffers on the stream inputs than release 1.2 had,
+# and a single tap on the nearest trunk net brings them 37 ps early
+set gate_tap_depth 3
+
+# timing repair
+# the delay cells stay off the list of every repair session, not only the hold repair after the
+# tree, because setup repair and port buffering otherwise pick them
+lappend dont_use {*}$hold_dont_use
+
+# routing
+# the hold repair on the extracted wires keeps its 5 ps and no more: the router's repair also
+# pads ends that already meet the margin, for coupling and variation on top of the 8 ps of
+# uncertainty in the constraints, which took 985 buffers at 1,522 ends on an early layout of this
+# revision against 263 at 426 on release 1.2's
+set routed_hold_exact 1
+
+# recovery after routing
+# lvt cells with this much setup slack above the route stage's margin go to rvt in one step,
+# before the cells that fall under the margin are taken back
+set recover_guard 30

@@ -141,8 +141,32 @@ clean-flow:
 SIGNOFF_CONFIG = signoff/decap_slice.toml
 PLACED_DEF = $(FLOW_DIR)/detail/$(TOP).def
 
-ci: function function-keys function-slice6 flow-truth flow-truth-rtl mutant-proof placed equivalence early checks \
-  selftest xcheck scan-shift sim-selftest
+# the test command: the patched sources first, then three groups side by side, each in order
+.PHONY: ci-sources ci-function ci-proofs ci-flow
+ci: ci-sources
+	$(MAKE) -j 3 ci-function ci-proofs ci-flow
+
+ci-sources: keys-src slice6-src eco-kit
+
+ci-function:
+	$(MAKE) function
+	$(MAKE) function-keys
+	$(MAKE) function-slice6
+
+ci-proofs:
+	$(MAKE) flow-truth
+	$(MAKE) flow-truth-rtl
+	$(MAKE) mutant-proof
+
+ci-flow:
+	$(MAKE) placed
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) checks
+	$(MAKE) selftest
+	$(MAKE) xcheck
+	$(MAKE) scan-shift
+	$(MAKE) sim-selftest
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function

@@ -645,6 +645,103 @@ free, as in release 1.0.
 
 The 16 scan chains hold 984 to 993 flops each.
 
+Release 1.3: power recovery on the six-stage derivative
+------------------------------------------------------
+
+Release 1.3 is a new revision of ``decap_slice6`` with release 1.2's function
+at every port in every cycle, its register map, outline, pins and bump map, and
+less power on the same workload. The targets are the project's own and stand as
+goals in ``signoff/decap_slice6.toml``.
+
+.. list-table:: Power targets
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 015)
+     - Release 1.3
+   * - ``power_mw - 28.0``, the slice less the fixed macro figures
+     - 49.37 mW
+     - at most 44.43 mW
+   * - ``power_mw - macro_power_mw``, standard cells and clock network
+     - 17.88 mW
+     - at most 16.09 mW
+   * - ``leakage_power_mw`` at the typical corner
+     - 1.347 mW
+     - no higher
+   * - standard-cell leakage at SS 100 C (``make slice6-power``)
+     - 0.465 mW
+     - no higher
+
+The breakdown of release 1.2 (run 018, ``scripts/power_breakdown.py``) puts
+29.67 mW in the SRAM clock pins, 9.24 mW in the registers, 3.47 mW in clock
+buffers and gates, 4.33 mW in the other logic, 0.51 mW in hold buffers and
+1.35 mW in leakage. Each measure below has the saving that was expected before
+its layout was judged. The measured savings are in the run records.
+
+.. list-table:: Measures and expected savings
+   :header-rows: 1
+
+   * - Measure
+     - Where
+     - Expected saving
+   * - A clock gate in front of each SRAM macro, opened by its chip enable
+     - ``slice6/sram_gate.patch``, clock-tree step
+     - 11.9 mW of the descriptor macros' 17.8 mW (read in one cycle of three
+       at most), 5.9 mW of the banks' 11.9 mW (half their cycles or fewer),
+       0.15 mW of the ten SRAM clock buffers
+   * - Clock gates on register enables from three bits up, none behind the
+       RTL's own gates
+     - synthesis settings of the derivative
+     - 0.8 mW: 512 side-length bits, 192 side-flag bits and 128 counter bits
+       clocked in every cycle at 1.3 uW a bit, less about 0.1 mW of gates
+   * - Leaf buffers of the tree sized to their load
+     - clock-tree step
+     - 0.4 mW of the clock buffers' 1.05 mW of internal power
+   * - Spare setup slack given to smaller cells before routing
+     - clock-tree step
+     - 0.1 mW of the 4.3 mW in other logic
+   * - LVT to RVT after the route repair, 15 ps of setup kept
+     - recovery stage
+     - leakage only, a few hundredths of a mW at TT
+
+The fakeram model charges its clock pin at every edge whether the macro is
+enabled or not, so gating its clock saves the whole charge. A real macro with a
+chip enable draws less on a disabled edge, and would save less than these
+figures show.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+``slice6/sram_gate.patch`` puts a ``clock_gate`` in front of each macro in
+``sram_window`` and ``sram_descriptor``, enabled by the macro's own chip
+enable, with its test enable tied low, because the macros are not on the scan
+chains. A macro acts on a clock edge only with its chip enable high, so the
+gate changes nothing at its pins. The patched wrappers are proved equal to
+release 1.2's at every output in every cycle (``make sram-gate-proof``). The
+clock-tree step takes each gate off the clock net while the tree is built,
+moves it to its macro's clock pin, sizes it to ``sram_gate_cell``
+(ICGx4), and hangs it on the register tree like the buffers of ungated
+macros. The ICGx1 that synthesis keeps drove the pin at a slew of 403 ps.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis turns enables of three or more register bits into clock gates
+(``flow/slice6_synth.tcl``), except behind the gates that the RTL places. The
+scan step joins their test enables to ``scan_en`` where they drive scan flops,
+so that every chain shifts. Sign-off's equivalence and RTL checks cover the
+gates.
+
+Pins and footprint
+~~~~~~~~~~~~~~~~~~
+
+The pin placer follows the netlist, so a new synthesis moves the pins. The
+derivative places its signal pins from ``slice6/pins_1.2.tcl``, written by
+``scripts/def_pin_shapes.py`` from release 1.2's DEF, and
+``make slice6-footprint`` compares the new LEF's outline and pin shapes with
+``slice6/footprint_1.2.txt``, written by ``scripts/lef_footprint.py`` from
+release 1.2's LEF. The bump map is release 1.2's.
+
 RTL freeze
 ----------
 

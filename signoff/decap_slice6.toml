@@ -28,3 +28,20 @@ rcx = "build/eco/kit/rcx_patterns.rules"
 name = "FF"
 role = "fast"
 rcx = "build/eco/kit/rcx_patterns.rules"
+
+# release 1.3's power targets, the project's own: the slice less the fixed macro figures and the
+# standard cells with the clock network, each 10% under release 1.2's (run 015), and leakage at
+# the typical corner no higher
+[[goal]]
+figure = "power_less_macro_figures_mw"
+value = "power_mw - 28.0"
+max = 44.43
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.09
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.3468

@@ -253,6 +253,9 @@ if {[info exists gates_at_mean]} {
         }
         $clock_pin connect $feed
       }
+      # the registers stay within gate_late_bound of the mean late arrival at the slow corner,
+      # because sign-off holds the registers at ports to 5% of the period around their mean
+      set late_target [expr {[tcl::mathop::+ {*}[lmap pin $registers { rise_arrival $pin }]] / [llength $registers]}]
       set best_row ""
       foreach choice $ranked {
         lassign $choice estimate net distance
@@ -260,9 +263,11 @@ if {[info exists gates_at_mean]} {
           tap_row $depth $net
           estimate_parasitics -placement
           set arrival [sinks_mean]
-          puts [format "gate %s on %s through %d taps: registers at %.1f ps" $gate_name [$net getName] $depth $arrival]
+          set late [expr {[tcl::mathop::+ {*}[lmap pin $sinks { rise_arrival $pin }]] / [llength $sinks]}]
+          puts [format "gate %s on %s through %d taps: registers at %.1f ps, %.1f ps at the slow corner against %.1f" \
+            $gate_name [$net getName] $depth $arrival $late $late_target]
           set cost [expr {abs($arrival - $target)}]
-          if {$cost < $best_cost} {
+          if {$cost < $best_cost && abs($late - $late_target) <= $gate_late_bound} {
             lassign [list $net $cost $arrival [list $depth $net]] best best_cost best_arrival best_row
           }
           if {$arrival > $target} break

@@ -50,11 +50,16 @@ set gate_arrival_ratio [expr {0.95 / 1.05}]
 set sram_gate_cell ICGx4_ASAP7_75t_L
 set sram_trials 6
 
-# the stream input register's gate joins the tree through a row of up to three tap buffers beside
-# a tree node, because its 66 um of wire from the nearest leaf net put its 586 registers 21 ps
-# past the target at FF, about 600 more hold buffers on the stream inputs than release 1.2 had,
-# and a single tap on the nearest trunk net brings them 37 ps early
-set gate_tap_depth 3
+# the stream input register's gate joins the tree through a row of tap buffers beside a tree node,
+# because its 66 um of wire from the nearest leaf net put its 586 registers 21 ps past the target
+# at FF, about 600 more hold buffers on the stream inputs than release 1.2 had, and a single tap
+# on the nearest trunk net brings them 37 ps early
+set gate_tap_depth 6
+
+# sign-off held the stream input registers to the port skew limit of 45 ps (5% of the period)
+# at SS, which three taps broke by 9 ps (run 019), so a tap row may move them at most 25 ps from
+# the mean late arrival
+set gate_late_bound 25
 
 # timing repair
 # the delay cells stay off the list of every repair session, not only the hold repair after the

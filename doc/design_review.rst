@@ -432,3 +432,92 @@ The review of what landed as release 1.2's first part added rows P1 to P5.
        files, so that the lock check compares them, and every run of ``make
        signoff`` has the release bars.
      - the lock item of every configuration in the release run (run 017)
+
+The review of the power-recovery plan for release 1.3 added rows L1 to L9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Downsizing after detailed routing changes a cell's width, so the routed
+       wires no longer land on its pins.
+     - serious
+     - After routing only Vt swaps are made (LVT to RVT, the same width, which
+       the recovery stage checks for each pair). Downsizing before detailed
+       routing was tried on the global routes and taken out, because the
+       routed layout then missed setup by 1.4 ps (run 019).
+     - ``flow/recover.tcl`` and its report of the cells swapped,
+       ``scripts/stage_changes.py`` between the stages (no cell resized after
+       routing), and the sign-off ``routing`` check on the recovered layout
+       (runs 019 and 020)
+   * - L2
+     - The macro figure is not fixed, so one target could score the SRAM
+       clock gates as a loss, and the clock-tree step would stop on a gated
+       SRAM clock.
+     - serious
+     - Two goals in the derivative's configuration, ``power_mw - 28.0`` and
+       ``power_mw - macro_power_mw``. The clock-tree step takes a gated
+       SRAM's gate off the clock net in its place, moves it to the macro's pin
+       and hangs it on the register tree. The documents say that the fakeram
+       model charges its clock pin whether the macro is enabled or not.
+     - the breakdown of release 1.2 (run 018) and the whole sign-off run of
+       the new revision with both goals (run 019)
+   * - L3
+     - Nothing proves that an RTL patch changes no output.
+     - serious
+     - The one RTL patch, ``slice6/sram_gate.patch``, is proved equal to
+       release 1.2's wrappers at every cycle. The register clock gates come
+       from synthesis on the same RTL, and sign-off's ``equiv`` and ``rtl``
+       checks cover them.
+     - ``make sram-gate-proof``, and ``make sram-gate-proof-selftest``, whose
+       variant gated by the write enable gives a counterexample (run 019)
+   * - L4
+     - Moving the bump column or the pins would break the drop-in.
+     - minor
+     - The bump map (``signoff/bumps6.toml``) is release 1.2's. The pins are
+       placed from release 1.2's DEF, since the pin placer follows the
+       netlist and moved 1,202 of 1,240 pins on the first new synthesis.
+     - ``make slice6-footprint`` (outline and every pin shape against release
+       1.2's LEF, seen failing on a moved pin) in ``make signoff`` (run 020)
+   * - L5
+     - The derivative's checksum and run table would fail at main.
+     - minor
+     - Both are renewed for the new revision, and release 1.2's checksum
+       (e498a2c3…) stays in the records with its commit, d73d5a7.
+     - ``runs/signoff.csv`` written by run 019, and the checksums and the
+       ``record`` check of run 020
+   * - L6
+     - A Vt swap before the route repair is undone by it.
+     - minor
+     - The swaps are a stage of their own after the route stage, and a swapped
+       cell whose worst path falls under the route stage's 15 ps at SS goes
+       back, until none does.
+     - the recovery stage's log of rounds (run 019)
+   * - L7
+     - Changing clock buffers shifts tuned arrivals.
+     - minor
+     - The SRAM and gate steps run in every run of the clock-tree stage, after
+       any change to the tree. Sizing the leaf buffers down was tried and
+       taken out: by the layout timer it saved about 0.13 mW in the tree,
+       and the gated branches moved apart (run 019). Sign-off times both
+       modes.
+     - the sign-off run's slack and ``clocks`` check in func and shift mode
+       (runs 019 and 020), which found the tap row of layout 7 54 ps early
+   * - L8
+     - The hold delay cells could come back in a later repair session.
+     - minor
+     - The derivative puts them on the dont-use list of every session.
+     - the ``HB*xp67`` cells of the routed netlist: four, which synthesis put
+       on constant outputs, and none from a repair session (run 019)
+   * - L9
+     - CI is over its aim of 20 minutes.
+     - minor
+     - Nothing from this job is added, and ``make ci`` runs its three groups
+       (function, proofs, flow) side by side, each in its own order.
+     - the CI time from a clean clone (run 020)

@@ -226,9 +226,11 @@ of the block's ports rests on the port budgets above.
 Six-stage derivative
 --------------------
 
-``decap_slice6`` is release 1.2, the block with six parse stages, built from
-the sources of release 1.1 (Axinite-DECAP specification, section Release 1.2:
-the six-stage derivative). Its ports, port budgets, clocks, resets and
+``decap_slice6`` is the block with six parse stages, built from the sources
+of release 1.1 (Axinite-DECAP specification, section Release 1.2: the
+six-stage derivative). Release 1.3 is a new revision of it that draws less
+power (section Release 1.3 revision below) and drops into a chip laid out for
+release 1.2's. Its ports, port budgets, clocks, resets and
 ``KEY_FIELDS`` are those of the key-select database, and the sections above
 hold for it except where this section says otherwise. Its 16 scan chains hold
 984 to 993 flops each. Its footprint differs from release 1.0's and its pins
@@ -370,6 +372,39 @@ macros.
      - 1.53% (10.7 mV, at ``g_stage[5]``'s descriptor SRAM)
    * - Static IR drop, VSS
      - 1.42% (9.96 mV, at ``g_stage[1]``'s descriptor SRAM)
+
+Release 1.3 revision
+~~~~~~~~~~~~~~~~~~~~
+
+The revision of release 1.3 has release 1.2's function at every port in every
+cycle, its register map, outline, pin shapes and bump map, so it replaces
+release 1.2's slice in place. Its LEF has the same size and the same shape for
+every pin, supply pins included (``make slice6-footprint``). What changes
+inside is the clocking: each SRAM macro is clocked through a clock gate that
+its chip enable opens, and registers that load under an enable sit behind
+clock gates. The SRAM figures rest on the fakeram model, which charges its
+clock pin at every edge; a real macro with a chip enable draws less on a
+disabled edge, so the saving on a real macro would be smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power on the workload at TT
+     - Release 1.2 (run 018)
+     - Release 1.3 (run 019)
+   * - One slice
+     - 77.4 mW, of which 59.5 mW in the SRAMs' figures
+     - 54.7 mW, of which 37.7 mW in the SRAMs' figures
+   * - Eight slices
+     - 618.9 mW
+     - 437.9 mW
+   * - Static IR drop, worst rail
+     - 1.53%
+     - 0.84%
+
+Each figure includes the 28 mW that the configuration adds for the ten macros (2 mW for each
+descriptor macro and 4 mW for each FIFO macro), which are estimates for SRAMs with typical
+views only.
 
 View files
 ~~~~~~~~~~

@@ -703,6 +703,17 @@ its layout was judged. The measured savings are in the run records.
    * - LVT to RVT after the route repair, 15 ps of setup kept
      - recovery stage
      - leakage only, a few hundredths of a mW at TT
+   * - The routed hold repair keeps its margin without padding the ends that
+       already meet it
+     - route stage
+     - about 700 hold buffers, 0.03 mW
+   * - A row of tap buffers for the stream input register's gate
+     - clock-tree step
+     - about 1,700 hold buffers on the stream inputs, 0.1 mW
+
+Sizing the leaf buffers and giving spare setup slack to smaller cells were
+tried and taken out, and the last two rows were added after those trials
+(run 019).
 
 The fakeram model charges its clock pin at every edge whether the macro is
 enabled or not, so gating its clock saves the whole charge. A real macro with a

@@ -212,3 +212,27 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 380.16 x 95.04 / 388.80 x 97.20
      - 70,693 / 72,198 / 81,944
+   * - `018 <018-power-breakdown.rst>`_
+     - d73d5a7
+     - 6
+     - release 1.2's derivative judged again before release 1.3 (SIGNOFF PASS, figures of run
+       015), and its power broken down by class and unit
+     - +23.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 388.80 x 97.20
+     - 81,944
+   * - `019 <019-power-recovery.rst>`_
+     - d36e177
+     - 6
+     - release 1.3's power recovery, eight layouts; layout 7 judged with ``--record``: 54.73 mW
+       (77.37), standard cells 17.05 mW against the goal of 16.09, port skew over by 9 ps
+     - +18.1
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 388.80 x 97.20
+     - 80,029

@@ -391,13 +391,13 @@ disabled edge, so the saving on a real macro would be smaller.
 
    * - Power on the workload at TT
      - Release 1.2 (run 018)
-     - Release 1.3 (run 019)
+     - Release 1.3 (run 020)
    * - One slice
      - 77.4 mW, of which 59.5 mW in the SRAMs' figures
      - 54.7 mW, of which 37.7 mW in the SRAMs' figures
    * - Eight slices
      - 618.9 mW
-     - 437.9 mW
+     - 437.3 mW
    * - Static IR drop, worst rail
      - 1.53%
      - 0.84%

@@ -236,3 +236,16 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 388.80 x 97.20
      - 80,029
+   * - `020 <020-release-1.3.rst>`_
+     - 8f33052
+     - 5 / 6
+     - ``make signoff`` from a clean checkout beside the locked files, ``--release`` on the four
+       configurations: SIGNOFF PASS on the three released, FAIL on the derivative's open
+       standard-cell power goal alone (16.98 mW against 16.09), 54.66 mW against 77.37
+     - +15.4 / +10.8 / +2.1 / +14.9
+     - 0
+     - +0.9 / +1.8 / +0.9 / +1.6
+     - 0
+     - 0
+     - 380.16 x 95.04 / 388.80 x 97.20
+     - 70,693 / 72,198 / 79,779

@@ -36,7 +36,7 @@ done
 
 # netlist copy without scan outputs, taps, fill or decap, which have no function
 copy_netlist() {
-  python3 - "$1" "$2" "$top" <<'EOF_COPY'
+  python3 - "$1" "$2" "$top" "${3:-}" <<'EOF_COPY'
 import collections
 import re
 import sys
@@ -92,12 +92,44 @@ for name, (cell, pins, match) in cells.items():
         sys.exit(f"{source}: {name} drives more than scan inputs")
     buffer = re.sub(r"^DLLx\d+", "BUFx2", cell)
     lockups.append((match.span(), f"{buffer} {name} (.A({pins['D']}), .Y({pins['Q']}));"))
-for (start, end), line in sorted(lockups, reverse=True):
+
+# a spare flop not in use (its data input on a tie cell) feeds scan inputs alone, so it becomes a
+# buffer on its chain too, and has no partner to find
+ties = {}
+for name, (cell, pins, match) in cells.items():
+    if cell.startswith(("TIEHI", "TIELO")):
+        ties[pins.get("H", pins.get("L"))] = name
+spares = []
+for name, (cell, pins, match) in cells.items():
+    if not name.startswith("spare_") or not cell.startswith("SDF"):
+        continue
+    if pins.get("D") not in ties:
+        continue
+    if not scan_input_only(pins["QN"], name):
+        sys.exit(f"{source}: spare flop {name} drives more than scan inputs")
+    buffer = re.sub(r"^SDFHx\d+", "BUFx2", cell)
+    spares.append((match.span(), f"{buffer} {name} (.A({pins['SI']}), .Y({pins['QN']}));"))
+
+for (start, end), line in sorted(lockups + spares, reverse=True):
     text = text[:start] + " " + line + text[end:]
+
+
+# a spare flop in use takes the name of the register that it implements, from the edit's list, so
+# that registers pair by name; a wrong pairing fails the proof
+renamed = 0
+if len(sys.argv) > 4 and sys.argv[4]:
+    for line in open(sys.argv[4]):
+        if not line.strip():
+            continue
+        old, new = line.split()
+        text, count = re.subn(r"(\b\w+[ \t]+)" + re.escape(old) + r"(\s*\()", lambda match: match.group(1) + "\\" + new + " " + match.group(2), text)
+        if count != 1:
+            sys.exit(f"{source}: {old} is not one instance")
+        renamed += 1
 
 open(target, "w").write(text)
 print(f"netlist copy: scan_out taken off, {removed} tap, fill and decap cells dropped, "
-      f"{len(lockups)} lockup latches made buffers")
+      f"{len(lockups)} lockup latches and {len(spares)} spare flops made buffers, {renamed} renamed")
 EOF_COPY
 }
 
@@ -131,7 +163,7 @@ gatesyn ref --top "$top" "${library_args[@]}" \
 }
 fi
 
-copy_netlist "$netlist" "$work/in/netlist.v" || { echo "FAIL equivalence: cannot copy $netlist"; exit 2; }
+copy_netlist "$netlist" "$work/in/netlist.v" "${EQUIV_RENAME:-}" || { echo "FAIL equivalence: cannot copy $netlist"; exit 2; }
 
 # the rtl's own x, undriven nets and case pragmas leave values open, which the checker takes as
 # don't-care only with free registers, so they stop the proof

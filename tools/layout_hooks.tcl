@@ -21,3 +21,8 @@ proc options_routed_hold {} {
     return -hold_missed_only
   }
 }
+
+# opens and dead ends of the wiring, found by metal alone, as a count
+proc hook_wiring_faults {} {
+  check_wiring -verbose
+}

@@ -521,3 +521,68 @@ The review of the power-recovery plan for release 1.3 added rows L1 to L9.
      - Nothing from this job is added, and ``make ci`` runs its three groups
        (function, proofs, flow) side by side, each in its own order.
      - the CI time from a clean clone (run 020)
+
+The review of the plan for release 1.4, spare cells and a metal-only change,
+added rows M1 to M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 33 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Spare flops inserted after global placement with every input tied keep
+       their scan enable tied, so every chain that holds one shifts a
+       constant, and a ``dont_touch`` flop stops the tree builder.
+     - serious
+     - Spare flops are the flow's scan flop (SDFH). ``flow/spares.tcl``
+       connects their clock, ``scan_en`` on the scan enable and on the scan
+       input as the scan replacement does, ties only the data input and
+       leaves them free of ``dont_touch``. Gates and ties keep it. The scan
+       step stitches the spare flops into the 16 chains.
+     - scan shift on all 16 chains of the tape-out revision (run 021) and of
+       the metal database (run 022); ``scripts/floorplan_check.py --spares``
+       checks each spare flop's scan enable, clock and scan input, and
+       ``scripts/spares_selftest.sh`` sees it fail on a spare flop with its
+       scan enable tied (run 021)
+   * - M2
+     - A flagged record held under backpressure is taken at the edge at which
+       the next flagged record is dropped, and ``FLAGGED`` counting drops
+       would add one where two are due.
+     - serious
+     - ``RECORDS`` and ``FLAGGED`` keep their meaning (records taken on
+       ``m_axis``), a dropped record is counted in neither, and with no
+       window in the slice ``WINDOWS`` less ``RECORDS`` is the number
+       dropped. The interface states it.
+     - the bench's test ``drop_meet`` in the metal database's run, which sets
+       the bit while a flagged record waits under backpressure and checks
+       every counter and record, and was seen failing on a copy of the RTL
+       that counted drops in ``FLAGGED`` (run 022)
+   * - M3
+     - Spare flops and their leaves clock in every cycle, so the pending
+       standard-cell power row would carry release 1.3's figure.
+     - minor
+     - The row is renewed with the tape-out revision's figure and the spare
+       flops' share of it.
+     - the whole sign-off run of the tape-out revision and its power
+       breakdown (run 021)
+   * - M4
+     - A spare with an asynchronous reset has no scan input and sits off the
+       chains.
+     - minor
+     - Spare flops are SDFH, which has no reset, and the drop bit's reset rule
+       is built from spare gates.
+     - as M1, and the equivalence of the edited netlist with the patched
+       synthesis (run 022)
+   * - M5
+     - The mutant draw covers every module and cannot be aimed at the changed
+       logic.
+     - minor
+     - The standard draw runs on the changed design, with a count of the
+       mutants that land in the new logic, and the directed cases cover the
+       bit.
+     - the metal configuration's ``mutants`` check (run 022)

@@ -406,6 +406,33 @@ Each figure includes the 28 mW that the configuration adds for the ten macros (2
 descriptor macro and 4 mW for each FIFO macro), which are estimates for SRAMs with typical
 views only.
 
+Release 1.4 tape-out revision and metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tape-out revision of release 1.4 is release 1.3's slice with 34 groups of
+spare cells (646 cells) placed and tied off. Its function, register map,
+outline, pin shapes and bump map are release 1.3's, so it replaces the earlier
+slice in place, and ``make slice6-footprint`` holds its LEF to release 1.2's.
+
+A later change of function can then be made on the spares by changing only via
+and metal masks. Such a metal-only revision keeps every base layer of the
+tape-out revision: diffusion, gates, implants, local interconnect and the
+placed cells with their fill and decap. It keeps the LEF's outline and pin
+shapes, the power grid and the bump map, so the chip's floorplan, its bump
+plan and the other slices are not touched. Only the metal and via masks that
+the changed nets cross are made again. ``decap_slice6_metal`` is the first
+such revision: it adds ``RECORD_CONTROL`` (the interface's section Dropping
+flagged records) and reads version 0x0003 in ``ID``.
+
+A chip team asks for a metal-only change with the function at the ports (a
+change of the interface), and the block's owner answers with what it needs
+from the spares, whether it fits the groups near the logic it touches, and
+which masks change. A change that needs more cells than the nearby groups hold,
+a flop with a reset, or a change of a pin cannot be made in metal alone and
+needs a new tape-out revision. The chip's own base-layer masks are reused only
+if every slice on it keeps its base layers, so a chip that mixes revisions must
+say which slices take the change.
+
 View files
 ~~~~~~~~~~
 

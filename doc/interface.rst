@@ -11,6 +11,11 @@ Its ``STAGES`` is 6, so ``ID`` bits 7:0 read 6, a walk takes up to six headers
 after the entry stage, and latency is 25 to 28 cycles. The counters count in
 the same cycles as in ``decap_slice``.
 
+The metal-only database ``decap_slice6_metal`` (release 1.4) is that
+derivative with one register more, ``RECORD_CONTROL``, which can drop flagged
+records (section Dropping flagged records). Its ``ID`` bits 31:16 read 0x0003.
+Everything else is as in ``decap_slice6``.
+
 Ports
 -----
 
@@ -699,6 +704,35 @@ one point in record order. The rule is stated at the ports because the key is
 taken from the register some 20 cycles after the window's last beat, which no
 master can observe.
 
+Dropping flagged records
+------------------------
+
+In ``decap_slice6_metal``, a record whose ``FLAG`` is set is dropped while
+``RECORD_CONTROL`` bit 0 (``DROP_FLAGGED``) is set. A dropped record is never
+offered on ``m_axis`` and takes no transfer. The records that are sent keep
+their order, their latency and the rate of one record every three cycles, and
+every other record of the window sequence is sent exactly as with the bit
+clear. With the bit clear the slice behaves exactly as ``decap_slice6``.
+
+``RECORDS`` and ``FLAGGED`` keep their meaning: they count records taken on
+``m_axis``, so a dropped record is counted in neither. ``WINDOWS`` still
+counts every window, and when no window is in the slice, ``WINDOWS`` less
+``RECORDS`` is the number of records dropped since the counters were last
+cleared. One record for each window on ``m_axis`` therefore holds only while
+the bit is clear. ``STALLS`` is unchanged in meaning, and a dropped record
+never causes a stall.
+
+A record is judged against the bit as the bit stands at the ``clk`` edge at
+which the record enters the two-entry output buffer, which is the edge before
+it would first be valid on ``m_axis`` when the buffer is free. At the ports this gives the same rule as for ``KEY_FIELDS``: a
+write to ``RECORD_CONTROL`` is in force for every window whose last beat is
+accepted in or after the cycle in which the write response is valid
+(``s_axil_bvalid`` high). Windows accepted earlier can be judged with either
+value, and the records change from the old value to the new one at exactly
+one point in record order. A record that is already on ``m_axis``, or waits
+behind it under backpressure, when the bit is set is sent and counted as
+before.
+
 Register map
 ------------
 
@@ -718,7 +752,8 @@ the bytes written in read-write registers.
      - ``ID``
      - RO
      - Bits 7:0 ``STAGES``, 15:8 number of class entries (16), 31:16 version
-       (0x0001 in release 1.0, 0x0002 with the key selection)
+       (0x0001 in release 1.0, 0x0002 with the key selection, 0x0003 with
+       ``RECORD_CONTROL``)
    * - 0x004
      - ``STATUS``
      - RO
@@ -741,6 +776,12 @@ the bytes written in read-write registers.
      - RW
      - Fields that enter the key (section Key selection), 0x1F3F after
        power-up. Present only with the key selection
+   * - 0x024
+     - ``RECORD_CONTROL``
+     - RW
+     - Bit 0 ``DROP_FLAGGED`` (section Dropping flagged records), 0 after
+       power-up. Other bits read zero and ignore writes. Present only in
+       ``decap_slice6_metal``
    * - 0x040 + 4 *i*
      - ``CLASS``\ *i*
      - RW
@@ -805,9 +846,14 @@ Requests that meet
    * - ``KEY_FIELDS`` write and the records in flight
      - As the write rule of section Key selection. A record never mixes fields
        of the old and the new selection.
+   * - ``RECORD_CONTROL`` write and the records in flight
+     - As the write rule of section Dropping flagged records. A record that
+       is on ``m_axis`` or waits behind it when the bit is set is still sent,
+       and one that is dropped is never sent later.
    * - Two requests in the same cycle, read and write
-     - Independent. A read of a class entry or of ``KEY_FIELDS`` in the same
-       cycle as its write returns the old value.
+     - Independent. A read of a class entry, of ``KEY_FIELDS`` or of
+       ``RECORD_CONTROL`` in the same cycle as its write returns the old
+       value.
 
 Resets
 ------
@@ -830,17 +876,20 @@ synchronizer of its own clock. ``test_mode`` bypasses both synchronizers.
        before the reset is completed: ``s_axil_bvalid`` and ``s_axil_rvalid``
        stay high until taken, and a pending descriptor write lands after
        ``rst_n`` is released. Descriptors, the class table, the staging
-       registers and ``KEY_FIELDS`` keep their values.
+       registers, ``KEY_FIELDS`` and ``RECORD_CONTROL`` keep their values, so
+       with ``DROP_FLAGGED`` set the first flagged record after the release
+       is dropped too.
    * - ``s_axil_aresetn`` low
      - Every AXI4-Lite ready and valid output falls at once. Accepted accesses
        are dropped without a response, and a descriptor write that has not
        reached the SRAMs is dropped whole. The stream ports go on.
-       Descriptors, the class table, the staging registers and ``KEY_FIELDS``
-       keep their values.
+       Descriptors, the class table, the staging registers, ``KEY_FIELDS`` and
+       ``RECORD_CONTROL`` keep their values, so flagged records are still
+       dropped during and after this reset while ``DROP_FLAGGED`` is set.
    * - Both low together
-     - As each alone. In addition ``KEY_FIELDS`` takes 0x1F3F while both
-       synchronized resets are asserted, which the integration notes require
-       at power-up.
+     - As each alone. In addition ``KEY_FIELDS`` takes 0x1F3F and
+       ``RECORD_CONTROL`` takes 0 while both synchronized resets are asserted,
+       which the integration notes require at power-up.
    * - Release
      - Ready and valid outputs of a domain rise at the third rising edge of
        its clock after its reset input rises, when the logic behind them has
@@ -849,6 +898,8 @@ synchronizer of its own clock. ``test_mode`` bypasses both synchronizers.
 
 ``KEY_FIELDS`` is not cleared by either reset alone, because the flow table
 downstream is not cleared with it and must not see one flow under two keys.
+``RECORD_CONTROL`` follows the same rule, so that software that has set
+``DROP_FLAGGED`` need not set it again after a reset of one domain.
 
 A window that was partly accepted when ``rst_n`` fell is dropped. The port
 aggregator and the flow table share ``rst_n``, so that the aggregator starts

@@ -753,6 +753,175 @@ derivative places its signal pins from ``slice6/pins_1.2.tcl``, written by
 ``slice6/footprint_1.2.txt``, written by ``scripts/lef_footprint.py`` from
 release 1.2's LEF. The bump map is release 1.2's.
 
+Release 1.4: spare cells and a metal-only change
+------------------------------------------------
+
+Release 1.4 makes the derivative ready for a change of function that touches
+only the via and metal masks, and then makes one. The tape-out revision of
+``decap_slice6`` has release 1.3's RTL, function, register map, outline, pins
+and bump map, with groups of spare cells placed and tied off. The metal-only
+database ``decap_slice6_metal`` wires the ``RECORD_CONTROL`` register of the
+interface onto those spares and changes nothing else in the base layers.
+
+Spare plan
+~~~~~~~~~~
+
+The mix and count follow the changes that a metal fix in this block would most
+likely need, at three places.
+
+.. list-table:: Changes that set the plan
+   :header-rows: 1
+
+   * - Place
+     - Typical change
+     - Gates
+     - Flops
+   * - AXI4-Lite register block (west edge, north end)
+     - A read-write bit with the reset rule of ``KEY_FIELDS``: the write
+       decode of the held or the incoming address, the write and strobe
+       select, the reset rule and hold, and the read decode merged into the
+       read register
+     - about 50
+     - 1 a bit
+   * - Output stage (slot and record control)
+     - A condition on a record's entry into the output buffer or on a counter
+       enable
+     - 4 to 8
+     - 0 or 1
+   * - Class lookup and descriptor decode of each stage
+     - A forced class or terminal flag for one context and class, from a
+       7-bit address compare merged into the decode
+     - 8 to 10
+     - 0 or 1
+   * - Anywhere
+     - A polarity, a missing term, or a hold fix on a rewired path
+     - 1 to 4
+     - none
+
+One group holds the cells below, all RVT since every flavour of a cell has the
+same footprint. No cell that the kit update bans is a spare. The flops are the
+scan flop that the flow uses for every register (SDFH, which has no reset), so
+a reset for logic built on them comes from spare gates.
+
+.. list-table:: Group mix
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Use
+   * - flop
+     - SDFHx1
+     - 2
+     - a new register bit, on the scan chains
+   * - nand2, nor2
+     - NAND2xp5, NOR2xp33
+     - 3 each
+     - decode and merge terms
+   * - inv
+     - INVx1
+     - 3
+     - polarity, and the true output of a flop, which has only QN
+   * - aoi21, oai21, aoi22
+     - AOI21xp5, OAI21xp5, AOI22xp5
+     - 1 each
+     - a select or a merge in one cell
+   * - buf2, buf4
+     - BUFx2, BUFx4
+     - 1 each
+     - a long rewired net
+   * - delay
+     - HB2xp67
+     - 1
+     - hold on a rewired path
+   * - tiehi, tielo
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - the group's own ties
+
+Groups are placed after global placement, by ``flow/spares.tcl`` with the
+settings in ``flow/slice6.tcl``, and detailed placement legalizes them with the
+rest. A grid of 10 columns and 3 rows over the core (38.0 x 31.0 um) gives one
+group at each point that is not on a macro or its halo, which leaves 21. Five
+groups stand 10 um apart in a row through the AXI4-Lite slave's registers (60
+gates against the 50 that a register bit needs), two through the output
+stage's valid, entry gates and the hash stage's valid register, and one beside
+the class-lookup and descriptor-decode registers of each stage. That is 34
+groups of 19 cells: 646 cells (0.8% of the cells) with 68 flops, and 60.5 um2
+(0.55% of the standard-cell area).
+
+Every input of a spare gate is tied to its group's tie-high (NAND2, AOI21,
+AOI22) or tie-low (the rest), and outputs are open. Spare gates, ties and the
+tie nets are ``dont_touch`` through every repair. Spare flops are connected as
+the scan replacement connects every flop: the clock net (``s_axil_aclk`` for
+one flop of each AXI4-Lite group, ``clk`` for the others), ``scan_en`` on the
+scan enable and, until the chains are stitched, on the scan input, with the
+data input on the tie-low. They are not ``dont_touch``, because a held flop
+stops the clock-tree builder. The scan step stitches them into the 16 chains
+like every other register, so that a flop taken into use stays scanned. They
+are clocked in every cycle, so their clock power is part of the revision's
+figure.
+
+``scripts/floorplan_check.py --spares`` prints the count, mix, area and the
+distance from each of the three places to its nearest group of each kind, and
+checks the connections of every spare.
+
+Metal-only change: RECORD_CONTROL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``decap_slice6_metal`` adds ``RECORD_CONTROL`` (the interface's sections
+Register map and Dropping flagged records). ``metal/rtl.patch``, applied by
+``make slice6-metal-src`` after the derivative's patches, gives the function:
+
+* ``control_regs`` holds ``drop_flagged`` on ``s_axil_aclk``. It is written at
+  the edge that completes a write to word address 0x009 with ``WSTRB[0]`` set,
+  takes 0 while both synchronized resets are asserted (the rule of
+  ``KEY_FIELDS``), and is read at 0x024. ``ID`` bits 31:16 read 0x0003.
+* ``record_output`` judges a record at the phase-2 edge of its slot, where it
+  would enter the two-entry output buffer: with the bit set and the record's
+  ``FLAG`` (record bit 32) set, the record does not arrive, so it takes no
+  entry, no ``m_axis`` transfer and no count. Records in the buffer are not
+  judged again.
+
+The bit is read by the core directly, as the key masks are, because
+``s_axil_aclk`` is divided from ``clk`` with rising edges aligned.
+
+The layout is changed in metal alone. ``make slice6-metal-synth`` synthesizes
+the patched sources, and ``scripts/metal_edit.py`` checks that the only
+register that this adds is the drop bit. The script then maps the change onto
+free spares of the tape-out revision, each gate on the nearest free spare of
+its kind to the cells that drive its inputs, with at most eight cells from a
+group and none from a group within 4 um of a macro:
+
+* write decode: the held and the incoming address compared with 0x009, the
+  write fire of the slave, the strobe and data bit selected from the held or
+  the incoming beat (``s_axil_awready`` and ``s_axil_wready`` carry the reset
+  gating of the valid inputs);
+* the drop bit on a spare flop of an AXI4-Lite group, whose data input takes
+  the reset rule and the hold term, and whose clock, scan enable and scan
+  input stay as the tape-out revision has them;
+* read: the read address compared with 0x024 and 0x000, merged into the data
+  inputs of ``s_axil_rdata[0]`` and ``[16]`` by a NAND with their old input;
+* output stage: an AOI21 and an inverter take the drop term off the hash
+  stage's valid where it enters the output stage's entry logic, with the bit
+  carried from the register block by a spare BUFx4.
+
+Port inputs are tapped after the hold buffers that the tape-out's repair put
+near the register block, so that the new paths see their delay. The edited
+netlist is proved equal to the patched synthesis, register by register, before
+routing (``make slice6-metal-edit``), with the spare flop named as the drop
+register for the pairing and the unused spare flops taken as buffers on their
+chains, since they feed scan inputs alone.
+
+``flow/metal_route.tcl`` makes every net but the changed ones special, with
+its wiring as fixed shapes, routes the changed nets on M2 to M7, and splices
+their wiring into the edited DEF (``scripts/def_splice.py``), which then must
+differ from the tape-out DEF in the changed nets alone. A net whose pins change
+loses all its wiring and is routed again. The sign-off ``frozen`` check holds
+``base_layers``, ``pins`` and ``outline`` against the tape-out DEF, and
+``scripts/metal_changes.py`` lists the spares used, the nets and the masks that
+changed, and fails on any cell that differs.
+
 RTL freeze
 ----------
 

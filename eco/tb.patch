@@ -68,7 +68,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
  
    function automatic int unsigned next_random();
      random_state = random_state ^ (random_state << 13);
-@@ -256,6 +286,15 @@
+@@ -254,6 +284,15 @@
        axil_after_release = axil_after_release + 1;
      if (axil_edge && rst_n && core_axil_after_release < 1000000)
        core_axil_after_release = core_axil_after_release + 1;
@@ -84,7 +84,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      stream_accepted = s_axis_tvalid && s_axis_tready;
      if (!checks_on)
        return;
-@@ -346,13 +385,14 @@
+@@ -344,13 +383,14 @@
      end
      window = expected_window.pop_front();
      accept = expected_accept.pop_front();
@@ -102,7 +102,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      records_count = records_count + 1;
      if (m_axis_tdata[32])
        flagged_count = flagged_count + 1;
-@@ -363,6 +403,77 @@
+@@ -361,6 +401,77 @@
      last_latency = head_first_valid - accept;
    endtask
  
@@ -180,7 +180,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
    task automatic axil_monitor();
      bit aw_fire;
      bit w_fire;
-@@ -405,14 +516,18 @@
+@@ -403,14 +514,18 @@
        fail("s_axil_bvalid with no accepted write");
      if (b_hold && (!s_axil_bvalid || s_axil_bresp !== b_resp_held))
        fail("write response changed before it was taken");
@@ -200,7 +200,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      end
      b_hold = s_axil_bvalid && !s_axil_bready;
      b_resp_held = s_axil_bresp;
-@@ -446,15 +561,25 @@
+@@ -444,15 +559,25 @@
        if (write_aw_open)
          fail("write address accepted before the previous write response was taken");
        write_aw_open = 1'b1;
@@ -226,7 +226,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
        ->write_accepted_event;
      end
    endtask
-@@ -721,6 +846,35 @@
+@@ -719,6 +844,35 @@
        fail($sformatf("%s at 0x%03h reads 0x%08h, expected 0x%08h", name, address, value, expected));
    endtask
  
@@ -262,7 +262,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
    function automatic string counter_name(input int index);
      case (index)
        0: return "WINDOWS";
-@@ -783,6 +937,24 @@
+@@ -781,6 +935,24 @@
    endtask
  
    // case files
@@ -287,7 +287,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
    task automatic require_file(input string path);
      int handle;
      handle = $fopen(path, "r");
-@@ -795,12 +967,14 @@
+@@ -793,12 +965,14 @@
    task automatic load_cases(input string set_name);
      string folder;
      int beat;
@@ -303,7 +303,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      $readmemh({folder, "meta.hex"}, meta);
      stages = int'(meta[0]);
      write_total = int'(meta[1]);
-@@ -814,6 +988,22 @@
+@@ -812,6 +986,22 @@
      $readmemh({folder, "windows.hex"}, window_beats, 0, window_total - 1);
      $readmemh({folder, "beats.hex"}, beats, 0, beat_total - 1);
      $readmemh({folder, "records.hex"}, records, 0, window_total - 1);
@@ -326,7 +326,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
  
      // beat counts and tlast must agree
      beat = 0;
-@@ -860,6 +1050,7 @@
+@@ -858,6 +1048,7 @@
      s_axil_aresetn = 1'b0;
      axil_after_release = 0;
      axil_epoch = axil_epoch + 1;
@@ -334,7 +334,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      write_aw_open = 1'b0;
      write_w_open = 1'b0;
      read_open = 1'b0;
-@@ -1187,9 +1378,12 @@
+@@ -1185,9 +1376,12 @@
      for (int p = 0; p < 3; p++)
        phase_count[p] = 0;
      queue_windows(0, window_total);
@@ -347,7 +347,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
        wait_cycles(30 + random_below(60));
        hold_during_reset = random_below(2) == 0;
  
-@@ -1273,9 +1467,14 @@
+@@ -1271,9 +1465,14 @@
        else if (r % 2 == 0) begin
          if (r == 6)
            write_register(ADDR_CLASS, class_model[0], 4'hF);
@@ -362,7 +362,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
        else begin
          write_register(ADDR_CLASS + 12'(4 * (r % 16)), class_model[r % 16], 4'hF);
        end
-@@ -1310,11 +1509,42 @@
+@@ -1308,11 +1507,42 @@
        if (phase_count[p] < 3)
          fail($sformatf("only %0d core resets at slot phase %0d", phase_count[p], p));
      test_mode_resets();
@@ -405,7 +405,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
    task automatic wait_axil_idle();
      while (write_aw_open || write_w_open || read_open || s_axil_awvalid || s_axil_wvalid || s_axil_arvalid)
        @(negedge clk);
-@@ -1394,13 +1624,29 @@
+@@ -1392,13 +1622,29 @@
      gap_percent = 20;
      gap_max = 3;
      queue_windows(0, window_total);
@@ -436,7 +436,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
          bready_hold = 1'b1;
          fork
            begin
-@@ -1468,6 +1714,8 @@
+@@ -1466,6 +1712,8 @@
        // an access in the first cycle after the release, reading a value kept through it
        if (kind == 2)
          expect_register(ADDR_DESC_HI, descriptor_model[stage][address][63:32], "DESC_HI");
@@ -445,7 +445,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
        else
          expect_register(ADDR_CLASS + 12'(4 * entry), class_model[entry], "class entry");
        expect_register(ADDR_DESC_LO, staging_lo, "DESC_LO");
-@@ -1476,6 +1724,13 @@
+@@ -1474,6 +1722,13 @@
      step = "reset_axil drain";
      pending_windows.delete();
      wait_drain();
@@ -459,7 +459,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      for (int i = 0; i < 16; i++)
        expect_register(ADDR_CLASS + 12'(4 * i), class_model[i], "class entry");
    endtask
-@@ -1594,7 +1849,7 @@
+@@ -1592,7 +1847,7 @@
      unmapped[0] = 12'h008;
      unmapped[1] = 12'h00C;
      unmapped[2] = 12'h01C;
@@ -468,7 +468,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      unmapped[4] = 12'h03C;
      unmapped[5] = 12'h080;
      unmapped[6] = 12'h0FC;
-@@ -1617,6 +1872,7 @@
+@@ -1615,6 +1870,7 @@
      expect_register(ADDR_ID, {ID_FIXED[31:8], 8'(stages)}, "ID after a write");
      for (int i = 0; i < 16; i++)
        expect_register(ADDR_CLASS + 12'(4 * i), class_model[i], "class entry after unmapped writes");
@@ -476,7 +476,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      check_counters();
  
      // byte strobes on the staging registers
-@@ -1628,6 +1884,34 @@
+@@ -1626,6 +1882,34 @@
      write_register(ADDR_DESC_HI, 32'h0102_0304, 4'b1010);
      expect_register(ADDR_DESC_HI, 32'h0165_0321, "DESC_HI after a partial write");
  
@@ -511,7 +511,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      // byte strobes and reserved bits on every class entry, then its own value again
      for (entry = 0; entry < 16; entry++) begin
        old_value = class_model[entry];
-@@ -1723,6 +2007,7 @@
+@@ -1721,6 +2005,7 @@
        write_register(ADDR_DESC_WRITE, {20'h0, 4'h1, 1'b0, 7'(a)}, 4'h0);
      end
      step = "registers traffic after stage 0";
@@ -519,7 +519,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      run_traffic_with_reads();
  
      // poison every stage one at a time, then restore all of them with bit 15
-@@ -1744,9 +2029,188 @@
+@@ -1742,9 +2027,188 @@
      if (equal_count == 0)
        fail("the program has no descriptor that is equal in every stage, so broadcast is untested");
      step = "registers traffic after broadcast";
@@ -708,7 +708,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
    // every rotation of the class table gives the records of the set, because no two of its live entries
    // match one field and an entry of class 0 never matches
    task automatic test_classes();
-@@ -1790,6 +2254,9 @@
+@@ -1788,6 +2252,9 @@
    initial begin
      for (int i = 0; i < 16; i++)
        class_model[i] = '0;
@@ -718,7 +718,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      for (int s = 1; s <= MAX_STAGES; s++)
        for (int a = 0; a < 128; a++) begin
          descriptor_model[s][a] = '0;
-@@ -1803,6 +2270,8 @@
+@@ -1801,6 +2268,8 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -727,7 +727,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
      for (int i = 0; i < test_name.len(); i++)
        random_state = random_state * 31 + 32'(test_name[i]);
-@@ -1819,6 +2288,7 @@
+@@ -1817,6 +2286,7 @@
        "reset_core": load_cases("workload");
        "reset_axil": load_cases("workload");
        "registers": load_cases("directed");
@@ -735,7 +735,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
        "classes": load_cases("classes");
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -1827,6 +2297,8 @@
+@@ -1825,6 +2295,8 @@
        edge_limit = edge_limit + 40 * window_total;
      if (test_name == "registers")
        edge_limit = edge_limit + 30000;
@@ -744,7 +744,7 @@ diff -ruN a/tb/decap_slice_tb.sv b/tb/decap_slice_tb.sv
      if (test_name == "bursts")
        edge_limit = edge_limit + 8000;
      if (test_name == "classes")
-@@ -1868,6 +2340,7 @@
+@@ -1866,6 +2338,7 @@
        "reset_core": test_reset_core();
        "reset_axil": test_reset_axil();
        "registers": test_registers();

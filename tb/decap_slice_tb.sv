@@ -222,10 +222,8 @@ module decap_slice_tb;
   task automatic fail(input string message);
     $display("BENCH FAIL %s (test %s, step %s, edge %0d)", message, test_name, step, edge_count);
     failed = 1'b1;
-    $finish;
-    // $finish ends the run at the end of this time step, so the caller must not go on
-    forever
-      #(1000.0);
+    // $fatal ends the run at once with exit status 1, under the simulator and under Verilator alike
+    $fatal(1, message);
   endtask
 
   // outputs are sampled 10 ps before each rising edge and inputs change at falling edges, so that no

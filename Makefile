@@ -134,10 +134,11 @@ $(eval $(call views,$(FLOW_DIR)/final/$(TOP).odb,$(VIEW_DIR),,$(FLOW_DIR)/views/
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# continuous integration: the function checks of the released design, of release 1.1 and of the
-# six-stage derivative (its bench only), the flow truth of the standard program, the proof of the
-# equivalent control mutant, the flow through detailed placement, equivalence of its netlist with
-# the RTL, the early sign-off run on its DEF, and the project's own checks
+# continuous integration: the function checks of the released design, of release 1.1, of the
+# six-stage derivative and of its metal database (their benches only), the bench's own failing
+# case, the flow truth of the standard program, the proof of the equivalent control mutant, the
+# flow through detailed placement, equivalence of its netlist with the RTL, the early sign-off run
+# on its DEF, and the project's own checks
 SIGNOFF_CONFIG = signoff/decap_slice.toml
 PLACED_DEF = $(FLOW_DIR)/detail/$(TOP).def
 
@@ -146,17 +147,19 @@ PLACED_DEF = $(FLOW_DIR)/detail/$(TOP).def
 ci: ci-sources
 	$(MAKE) -j 3 ci-function ci-proofs ci-flow
 
-ci-sources: keys-src slice6-src eco-kit
+ci-sources: keys-src slice6-src slice6-metal-src eco-kit
 
 ci-function:
 	$(MAKE) function
 	$(MAKE) function-keys
 	$(MAKE) function-slice6
+	$(MAKE) bench-selftest
 
 ci-proofs:
 	$(MAKE) flow-truth
 	$(MAKE) flow-truth-rtl
 	$(MAKE) mutant-proof
+	$(MAKE) function-slice6-metal
 
 ci-flow:
 	$(MAKE) placed
@@ -171,6 +174,30 @@ ci-flow:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
+# the bench on a copy of the directed set with one bit of its first record inverted, which must end
+# with BENCH FAIL at that record and a non-zero exit status
+BENCH_SELFTEST_DIR ?= build/bench_selftest
+BENCH_SELFTEST_TB ?= tb/decap_slice_tb.sv
+
+.PHONY: bench-selftest
+bench-selftest:
+	rm -rf $(BENCH_SELFTEST_DIR)
+	mkdir -p $(BENCH_SELFTEST_DIR)/tests/cases
+	cp -r tests/cases/directed $(BENCH_SELFTEST_DIR)/tests/cases/
+	python3 -c 'import sys; path = sys.argv[1]; text = open(path).read(); \
+	  open(path, "w").write(text[:127] + "%x" % (int(text[127], 16) ^ 1) + text[128:])' \
+	  $(BENCH_SELFTEST_DIR)/tests/cases/directed/records.hex
+	bash scripts/cell_models.sh $(BENCH_SELFTEST_DIR)/cells
+	printf '%s\n' "-f $(abspath $(BENCH_SELFTEST_DIR))/cells/cells.f" $(abspath $(MODEL_FILES) $(RTL_FILES) \
+	  $(BENCH_SELFTEST_TB)) > $(BENCH_SELFTEST_DIR)/files.f
+	cd $(BENCH_SELFTEST_DIR) && { $(call simulate,files.f,decap_slice_tb,+test=directed) > sim.log 2>&1; status=$$?; \
+	  grep -m 1 'BENCH FAIL' sim.log; \
+	  if [ $$status -eq 0 ] || ! grep -q '^BENCH FAIL record mismatch at window 0 ' sim.log; then \
+	    echo "FAIL bench selftest: exit status $$status, where BENCH FAIL at window 0 and a non-zero status are due"; \
+	    exit 1; \
+	  fi; \
+	  echo "bench selftest passed: exit status $$status with BENCH FAIL at the inverted record"; }
+
 # flow truth: the model's records of every known stack and of every stack shape of the generator's
 # grammar against the flow that the specification gives for the stack, at five and six stages
 FLOW_TRUTH_DIR ?= build/flow_truth
@@ -182,8 +209,7 @@ flow-truth:
 
 # one window of every shape through the frozen RTL at five stages and the derivative at six. The
 # bench reads tests/cases under the folder that it runs in, and the derivative's bench the folder
-# of +cases. It ends with exit status 0 after a failed check too, so a part passes only on its
-# pass line
+# of +cases. A part passes only on its pass line, which a crash or a lost log also lacks
 define bench_parts
 	for part in $(1)/part*; do \
 	  (cd $$part && $(call simulate,../files.f,decap_slice_tb,+test=directed $(2))) > $$part/sim.log 2>&1; \
@@ -476,11 +502,11 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS = 4
 SIGNOFF_RUNS ?= 2
 
-signoff: routed views eco eco-views keys keys-views slice6 slice6-views
+signoff: routed views eco eco-views keys keys-views slice6 slice6-views slice6-metal slice6-metal-views
 	$(MAKE) released-defs
 	@mkdir -p $(dir $(MEMORY_LOG)) && rm -f $(MEMORY_LOG)
 	$(measure) $(MAKE) -k -j $(SIGNOFF_RUNS) signoff-frozen signoff-eco signoff-keys signoff-slice6 \
-	  own-checks-all; status=$$?; cat $(MEMORY_LOG); exit $$status
+	  signoff-slice6-metal own-checks-all; status=$$?; cat $(MEMORY_LOG); exit $$status
 
 own-checks-all:
 	$(MAKE) signoff-eco-start
@@ -488,9 +514,11 @@ own-checks-all:
 	$(MAKE) own-checks-eco
 	$(MAKE) own-checks-keys
 	$(MAKE) own-checks-slice6
+	$(MAKE) own-checks-metal
 
-# the DEF files of runs 007, 008, 012 and 015, which later changes must leave as they are
-released-defs: routed eco keys slice6
+# the DEF files of runs 007, 008 and 012, which later changes must leave as they are, and those of
+# the derivative's revision and its metal database
+released-defs: routed eco keys slice6 slice6-metal
 	sha256sum -c signoff/released_defs.sha256
 
 signoff-frozen:
@@ -509,8 +537,9 @@ signoff-eco-start:
 	  --out build/signoff/eco_start || \
 	  echo "the signed-off layout misses a limit with the kit update's wires (build/signoff/eco_start)"
 
+FLOORPLAN_CHECK_FLAGS ?=
 own-checks: routed
-	python3 scripts/floorplan_check.py $(FINAL_DEF)
+	python3 scripts/floorplan_check.py $(FINAL_DEF) $(FLOORPLAN_CHECK_FLAGS)
 	python3 scripts/vt_share.py $(FINAL_DEF)
 	python3 scripts/banned_cells.py $(FINAL_DEF)
 	python3 scripts/cell_count.py $(FINAL_DEF)
@@ -577,7 +606,7 @@ function-slice6: slice6-src eco-kit
 export KIT_UPDATE_DIR := $(ECO_DIR)/kit
 SLICE6_FLOW = $(MAKE) TOP=decap_slice6 FLOW_DIR=$(SLICE6_DIR)/flow VIEW_DIR=$(SLICE6_DIR)/views \
   SIM_DIR=$(SLICE6_DIR)/sim FLOW_VARIANT=slice6 RTL_FILES="$(SLICE6_RTL_FILES)" FINAL_SOURCE=recover \
-  VARIANT_INPUTS="$(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules slice6/pins_1.2.tcl"
+  VARIANT_INPUTS="$(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules slice6/pins_1.2.tcl flow/spares.tcl"
 
 .PHONY: slice6 slice6-synth slice6-placed slice6-views
 
@@ -598,8 +627,10 @@ signoff-slice6:
 	$(measure) signoff run $(SLICE6_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/slice6
 
 own-checks-slice6: slice6 slice6-footprint
-	$(SLICE6_FLOW) own-checks SCAN_TB=$(SLICE6_SRC)/tb/scan_shift_tb.sv XCHECK_TB=$(SLICE6_SRC)/tb/xcheck_tb.sv
+	$(SLICE6_FLOW) own-checks SCAN_TB=$(SLICE6_SRC)/tb/scan_shift_tb.sv XCHECK_TB=$(SLICE6_SRC)/tb/xcheck_tb.sv \
+	  FLOORPLAN_CHECK_FLAGS=--spares
 	python3 scripts/hold_buffers.py $(SLICE6_DIR)/flow/final/decap_slice6.def
+	bash scripts/spares_selftest.sh $(SLICE6_DIR)/flow/final/decap_slice6.def
 
 # the revision's outline and pin shapes against release 1.2's, which the chip is laid out for
 slice6-footprint: slice6-views
@@ -623,3 +654,154 @@ slice6-power:
 slice6-bumps: slice6-placed
 	python3 scripts/bump_sources.py $(SLICE6_DIR)/flow/detail/decap_slice6.def signoff/bumps6.toml
 .PHONY: slice6-bumps
+
+# release 1.4: the metal-only change of the derivative, with its own patches applied to a copy
+# after those of the derivative
+METAL_DIR ?= $(SLICE6_DIR)/metal
+METAL_SRC = $(METAL_DIR)/src
+METAL_CONFIG = signoff/decap_slice6_metal.toml
+METAL_PATCHES = metal/rtl.patch metal/tb.patch
+METAL_CASES = cd $(METAL_SRC) && python3 model/gen_cases.py --stages 6 --out tests/cases
+METAL_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("metal/design.json"))["files"]))')
+
+.PHONY: slice6-metal-src function-slice6-metal
+
+slice6-metal-src: $(METAL_SRC)/applied
+
+$(METAL_SRC)/inputs.sha256: $(KEYS_SOURCES) $(KEYS_PATCHES) $(SLICE6_PATCHES) $(METAL_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(KEYS_SOURCES) $(KEYS_PATCHES) $(SLICE6_PATCHES) $(METAL_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_SRC)/applied: $(METAL_SRC)/inputs.sha256
+	rm -rf $(METAL_SRC)/design.json $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/model $(METAL_SRC)/models $(METAL_SRC)/tests
+	cp -r design.json rtl tb model models tests $(METAL_SRC)/
+	for patch in $(KEYS_PATCHES) $(SLICE6_PATCHES) $(METAL_PATCHES); do patch -p1 -s -d $(METAL_SRC) < $$patch || exit 1; done
+	$(METAL_CASES)
+	touch $@
+
+function-slice6-metal: slice6-metal-src eco-kit
+	signoff run $(METAL_CONFIG) --only lock,design,bench -j 8 --out build/signoff/function_slice6_metal
+
+# the patched sources' synthesis, with the derivative's settings, as the reference for the edit
+# and for equivalence
+METAL_SYNTH_INPUTS = $(MODEL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl flow/slice6_synth.tcl constraints/func.sdc \
+  tools/tools.mk
+$(METAL_DIR)/synth/inputs.sha256: $(METAL_SRC)/applied FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(METAL_RTL_FILES) $(METAL_SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_DIR)/synth/decap_slice6.v: $(METAL_DIR)/synth/inputs.sha256
+	rm -f $(@D)/run.json
+	$(call timed,STAGE_DIR=$(@D) TOP=decap_slice6 FLOW_VARIANT=slice6 RTL_FILES="$(METAL_RTL_FILES)" \
+	  $(call synthesize,$(@D)/run.json),$(@D)/synth.log)
+
+.PHONY: slice6-metal-synth
+slice6-metal-synth: slice6-metal-src
+	$(MAKE) $(METAL_DIR)/synth/decap_slice6.v
+
+# the edit on the tape-out revision's routed database, run in the derivative's flow settings:
+# connections found by scripts/metal_edit.py and made on spare cells only, then proved equal to
+# the patched synthesis before the changed nets are routed
+METAL_DELAYS ?=
+METAL_EDIT_INPUTS = $(FLOW_DIR)/final/$(TOP).odb $(METAL_DIR)/synth/$(TOP).v scripts/metal_edit.py scripts/keys_edit.py \
+  scripts/lefdef.py flow/metal_edit.tcl $(FLOW_SETTINGS)
+
+.PHONY: metal-edit metal-equiv
+metal-edit: $(METAL_DIR)/edit/$(TOP).odb
+metal-equiv: $(METAL_DIR)/equiv/passed
+
+$(METAL_DIR)/edit/inputs.sha256: $(METAL_EDIT_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(METAL_EDIT_INPUTS); echo "delays: $(METAL_DELAYS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_DIR)/edit/$(TOP).odb: $(METAL_DIR)/edit/inputs.sha256
+	python3 scripts/metal_edit.py $(FLOW_DIR)/final/$(TOP).def $(METAL_DIR)/synth/$(TOP).v $(METAL_DIR)/edit/edit.json \
+	  $(if $(METAL_DELAYS),--delay $(METAL_DELAYS)) > $(METAL_DIR)/edit/edit.rpt
+	cat $(METAL_DIR)/edit/edit.rpt
+	$(call timed,METAL_DIR=$(METAL_DIR) $(call place_and_route,flow/metal_edit.tcl),$(METAL_DIR)/edit/edit.log)
+
+$(METAL_DIR)/edit/$(TOP).v $(METAL_DIR)/edit/$(TOP).def: $(METAL_DIR)/edit/$(TOP).odb ;
+
+$(METAL_DIR)/equiv/passed: $(METAL_DIR)/edit/$(TOP).v $(METAL_DIR)/synth/$(TOP).v tools/equiv.sh tools/equiv.yaml
+	@rm -f $@
+	EQUIV_REFERENCE=$(METAL_DIR)/synth/$(TOP).v EQUIV_DIR=$(METAL_DIR)/equiv EQUIV_RENAME=$(METAL_DIR)/edit/edit_registers.txt \
+	  $(call prove_equal,$(METAL_DIR)/edit/$(TOP).v,$(METAL_DIR)/synth/stages)
+	touch $@
+
+.PHONY: slice6-metal-edit
+slice6-metal-edit: slice6 slice6-metal-synth
+	$(SLICE6_FLOW) metal-edit metal-equiv
+
+# the comparison of the metal revision with the tape-out revision, on copies of the tape-out
+# layout: one cell moved by a site must fail, one spare input rewired must pass and be counted
+.PHONY: metal-changes-selftest
+metal-changes-selftest: slice6
+	bash scripts/metal_changes_selftest.sh $(SLICE6_DIR)/flow/final/decap_slice6.def
+
+# the changed nets routed with every other net held, and the final database with its gds
+METAL_ROUTE_INPUTS = $(METAL_DIR)/edit/$(TOP).def $(METAL_DIR)/equiv/passed flow/metal_route.tcl scripts/def_splice.py \
+  scripts/lefdef.py $(FLOW_SETTINGS)
+
+.PHONY: metal-routed
+metal-routed: $(METAL_DIR)/final/$(TOP).gds $(METAL_DIR)/final/$(TOP).png
+
+$(METAL_DIR)/route/inputs.sha256: $(METAL_ROUTE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(METAL_ROUTE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_DIR)/route/$(TOP).def: $(METAL_DIR)/route/inputs.sha256
+	$(call timed,METAL_DIR=$(METAL_DIR) $(call place_and_route,flow/metal_route.tcl),$(@D)/route.log)
+
+$(METAL_DIR)/final/$(TOP).odb: $(METAL_DIR)/route/$(TOP).def flow/metal_final.tcl
+	@mkdir -p $(@D)
+	cp $< $(METAL_DIR)/final/$(TOP).def
+	$(call timed,METAL_DIR=$(METAL_DIR) $(call place_and_route,flow/metal_final.tcl),$(@D)/final.log)
+
+$(METAL_DIR)/final/$(TOP).def $(METAL_DIR)/final/$(TOP).v: $(METAL_DIR)/final/$(TOP).odb ;
+
+$(METAL_DIR)/final/$(TOP).gds: $(METAL_DIR)/final/$(TOP).odb flow/gds.py flow/settings.tcl
+	klayout -zz -rd def_file=$(METAL_DIR)/final/$(TOP).def -rd gds_file=$@ -r flow/gds.py > $(METAL_DIR)/final/gds.log 2>&1 || \
+	  { tail -n 20 $(METAL_DIR)/final/gds.log; exit 1; }
+
+$(METAL_DIR)/final/$(TOP).png: $(METAL_DIR)/final/$(TOP).odb flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(METAL_DIR) PICTURE_STAGE=final $(OPENROAD) -no_init -exit flow/picture.tcl \
+	  > $(METAL_DIR)/final/picture.log 2>&1
+	magick $@ -resize 1200x -colors 16 -strip $(METAL_DIR)/final/$(TOP)-small.png
+
+.PHONY: slice6-metal
+slice6-metal: slice6-metal-edit
+	$(SLICE6_FLOW) metal-routed
+
+# its hand-off views, with the derivative's extraction rules, and its footprint against release 1.2's
+METAL_VIEWS_INPUTS = $(METAL_DIR)/final/$(TOP).odb flow/views.tcl constraints/shift.sdc $(FLOW_SETTINGS)
+$(METAL_DIR)/views/inputs.sha256: $(METAL_VIEWS_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(METAL_VIEWS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call views,$(METAL_DIR)/final/$(TOP).odb,$(METAL_DIR)/views,,$(METAL_DIR)/views/inputs.sha256))
+
+.PHONY: metal-views slice6-metal-views slice6-metal-footprint signoff-slice6-metal own-checks-metal
+metal-views: $(addprefix $(METAL_DIR)/views/,$(VIEW_FILES))
+
+slice6-metal-views: slice6-metal
+	$(SLICE6_FLOW) metal-views
+
+slice6-metal-footprint: slice6-metal-views
+	python3 scripts/lef_footprint.py slice6/footprint_1.2.txt $(METAL_DIR)/views/decap_slice6.lef
+
+signoff-slice6-metal:
+	$(measure) signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/slice6_metal
+
+# the metal database: its spares in use, the cells and masks against the tape-out revision, scan
+# shift through its 16 chains and the four-state check of its netlist
+own-checks-metal: slice6-metal slice6-metal-footprint
+	$(SLICE6_FLOW) own-checks FINAL_DEF=$(METAL_DIR)/final/decap_slice6.def FINAL_NETLIST=$(METAL_DIR)/final/decap_slice6.v \
+	  FLOORPLAN_CHECK_FLAGS=--spares-used SIM_DIR=$(METAL_DIR)/sim SCAN_TB=$(METAL_SRC)/tb/scan_shift_tb.sv \
+	  XCHECK_TB=$(METAL_SRC)/tb/xcheck_tb.sv XCHECK_RTL="$(METAL_RTL_FILES)" XCHECK_NETLIST=$(METAL_DIR)/final/decap_slice6.v
+	python3 scripts/metal_changes.py $(SLICE6_DIR)/flow/final/decap_slice6.def $(METAL_DIR)/final/decap_slice6.def
+	$(MAKE) metal-changes-selftest

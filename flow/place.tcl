@@ -20,6 +20,11 @@ if {[info exists registers_at_ports]} {
   }
 }
 
+# a derivative's spare cells
+if {[info exists spare_mix]} {
+  source flow/spares.tcl
+}
+
 # buffers that the placer added need their supplies
 global_connect
 check_supplies 1

@@ -32,16 +32,25 @@ global_connect
 detailed_route -output_drc $flow_dir/route/drc.rpt -verbose 1
 
 # hold once more on the extracted wires, where a few ends that met it on the global routes fall
-# short (an sram input by 9 ps); 5 ps covers what sign-off reads below this timer
+# short (an sram input by 9 ps); 5 ps covers what sign-off reads below this timer. A derivative
+# can add margin at some input ports, as an earlier minimum arrival, and repair slew here too
 set routed_hold_margin 5
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $flow_dir/route/detailed.spef
 foreach corner $corners {
   read_spef -corner $corner $flow_dir/route/detailed.spef
 }
+if {[info exists port_hold_margin]} {
+  foreach {ports margin} $port_hold_margin {
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports $ports -filter "direction == input"]
+  }
+}
 global_route -start_incremental
 with_test_ports_free {
   repair_timing -hold -hold_margin $routed_hold_margin {*}[tool_options routed_hold]
+  if {[info exists routed_slew_margin]} {
+    repair_design -slew_margin $routed_slew_margin
+  }
 }
 detailed_placement
 global_route -end_incremental

@@ -34,6 +34,38 @@ set registers_at_ports {
   u_axil_reset.u_second* s_axil_aresetn
 }
 
+# spare cells
+# the mix of one group, its count per kind, and the groups: a grid of columns and rows over the
+# core, then extra groups at the register block, the output stage and each stage's class lookup
+# and descriptor decode, spaced along a row through the anchor of the registers that each pattern
+# matches
+set spare_mix {
+  flop SDFHx1_ASAP7_75t_R 2
+  nand2 NAND2xp5_ASAP7_75t_R 3
+  nor2 NOR2xp33_ASAP7_75t_R 3
+  inv INVx1_ASAP7_75t_R 3
+  aoi21 AOI21xp5_ASAP7_75t_R 1
+  oai21 OAI21xp5_ASAP7_75t_R 1
+  aoi22 AOI22xp5_ASAP7_75t_R 1
+  buf2 BUFx2_ASAP7_75t_R 1
+  buf4 BUFx4_ASAP7_75t_R 1
+  delay HB2xp67_ASAP7_75t_R 1
+  tiehi TIEHIx1_ASAP7_75t_R 1
+  tielo TIELOx1_ASAP7_75t_R 1
+}
+set spare_grid {10 3}
+set spare_grid_reach 6
+set spare_zone_pitch 10.0
+set spare_zone_reach 40
+set stage_decode {(primary_kinds_q|override_class_q|class0_action_q|next_context_q|length_mode_q|terminal_q|field_select_q|id_kind_q)}
+set spare_zones [list \
+  control 5 {^u_control\.(address_|data_|strobe_q|s_axil_|key_)} \
+  output 2 {^(u_output\.(second_valid|u_first_gate|u_second_gate)|u_hash\.valid_q)} \
+]
+for {set stage 1} {$stage <= 6} {incr stage} {
+  lappend spare_zones stage$stage 1 [format {^g_stage\\\[%d\\\]\.u_stage\.%s} $stage $stage_decode]
+}
+
 # clock tree
 set kept_port_buffers {rst_n s_axil_aresetn}
 
@@ -72,6 +104,21 @@ lappend dont_use {*}$hold_dont_use
 # uncertainty in the constraints, which took 985 buffers at 1,522 ends on an early layout of this
 # revision against 263 at 426 on release 1.2's
 set routed_hold_exact 1
+
+# with the spare flops on the tree, sign-off read the stream inputs' hold at FF up to 10 ps below
+# this timer (-5.0 ps in shift at the 5 ps margin), so they keep 8 ps more. A margin of 12 ps on
+# every end took 1,523 hold buffers and cost setup
+set port_hold_margin {s_axis_* 8}
+
+# slew is repaired again on the extracted wires, where a repair buffer on scan_en that drove 170
+# um of wire to the east class table's gates gave them 348 ps against the limit of 320; the
+# route stage's 20% margin there took 375 buffers
+set routed_slew_margin 5
+
+# metal-only change
+# the new wiring may use every signal layer, since m2 and m3 alone overflowed beside the fifo
+# macros under the held wiring, and m2 to m5 left shorts there
+set metal_route_layers M2-M7
 
 # recovery after routing
 # lvt cells with this much setup slack above the route stage's margin go to rvt in one step,

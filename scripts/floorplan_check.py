@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import fnmatch
 import re
 import subprocess
@@ -8,6 +9,7 @@ import sys
 # no bytecode in the checkout
 sys.dont_write_bytecode = True
 
+import banned_cells
 import lefdef
 
 ASPECT = 4.0
@@ -35,6 +37,34 @@ LATCHES = re.compile(r"^(DHL|DLL)")
 # orientations that keep macro pins on a west or east edge, and whether they mirror it
 MIRROR_X = {"N": False, "FN": True, "S": True, "FS": False}
 FACING = {"west": "east", "east": "west"}
+
+# spare cells: the name of each, the zones, and the mix that every group holds
+SPARE_NAME = re.compile(r"^spare_([a-z]+)(\d+)_([a-z0-9]+)_(\d+)$")
+SPARE_ZONES = ("grid", "control", "output", "stage")
+SPARE_MIX = {
+    "flop": ("SDFHx1_ASAP7_75t_R", 2),
+    "nand2": ("NAND2xp5_ASAP7_75t_R", 3),
+    "nor2": ("NOR2xp33_ASAP7_75t_R", 3),
+    "inv": ("INVx1_ASAP7_75t_R", 3),
+    "aoi21": ("AOI21xp5_ASAP7_75t_R", 1),
+    "oai21": ("OAI21xp5_ASAP7_75t_R", 1),
+    "aoi22": ("AOI22xp5_ASAP7_75t_R", 1),
+    "buf2": ("BUFx2_ASAP7_75t_R", 1),
+    "buf4": ("BUFx4_ASAP7_75t_R", 1),
+    "delay": ("HB2xp67_ASAP7_75t_R", 1),
+    "tiehi": ("TIEHIx1_ASAP7_75t_R", 1),
+    "tielo": ("TIELOx1_ASAP7_75t_R", 1),
+}
+SPARE_GATES = ("nand2", "nor2", "inv", "aoi21", "oai21", "aoi22", "buf2", "buf4", "delay")
+CONTROL_CLOCK = "s_axil_aclk"
+CORE_CLOCK = "clk"
+SCAN_ENABLE = "scan_en"
+
+# the registers near which a metal fix is most likely, one zone each
+CONTROL_ANCHOR = re.compile(r"^u_control\.(address_|data_|strobe_q|s_axil_|key_)")
+OUTPUT_ANCHOR = re.compile(r"^(u_output\.(second_valid|u_first_gate|u_second_gate)|u_hash\.valid_q)")
+STAGE_ANCHOR = re.compile(r"^g_stage\[(\d+)\]\.u_stage\.(primary_kinds_q|override_class_q|class0_action_q|"
+                          r"next_context_q|length_mode_q|terminal_q|field_select_q|id_kind_q)")
 
 
 class Report:
@@ -483,12 +513,431 @@ def check_layers(report, design, library, settings):
                 f"power on {' '.join(sorted(power_layers)) or 'no layer yet'}")
 
 
+class Netlist:
+    def __init__(self, design, library):
+        self.design = design
+        self.library = library
+        self.components = {component.name: component for component in design.components}
+        self.pins_of = connectivity(design)
+        self.ports = {lefdef.plain_name(pin.name): pin for pin in design.pins}
+
+    def master(self, instance):
+        return self.library.master(self.components[instance].master)
+
+    def net(self, instance, pin):
+        return self.pins_of.get(instance, {}).get(pin)
+
+    def port_net(self, port):
+        pin = self.ports.get(port)
+        if pin is None or pin.net is None or pin.net not in self.design.nets:
+            raise lefdef.InputError(f"no connected port {port}")
+        return pin.net
+
+    def driver(self, net):
+        for instance, pin in self.design.nets.get(net, []):
+            if instance == "PIN":
+                port = self.ports.get(lefdef.plain_name(pin))
+                if port is not None and port.direction == "INPUT":
+                    return "port", lefdef.plain_name(pin)
+            elif instance != "*" and instance in self.components:
+                if pin in self.master(instance).outputs():
+                    return "cell", instance
+        return None
+
+    def tree(self, port):
+        # nets below a port through buffers and inverters, with their inversion
+        root = self.port_net(port)
+        inverted = {root: False}
+        queue = [root]
+        while queue:
+            current = queue.pop(0)
+            for instance, pin in self.design.nets[current]:
+                if instance in ("PIN", "*") or instance not in self.components:
+                    continue
+                master_name = self.components[instance].master
+                if not BUFFERS.match(master_name) or pin not in self.master(instance).signal_inputs():
+                    continue
+                flips = master_name.startswith(("INV", "CKINV"))
+                for output in self.master(instance).outputs():
+                    following = self.net(instance, output)
+                    if following is not None and following not in inverted:
+                        inverted[following] = inverted[current] != flips
+                        queue.append(following)
+        return inverted
+
+    def is_scan_flop(self, instance):
+        pins = self.master(instance).pins
+        return "SI" in pins and "SE" in pins
+
+
+def find_spares(design):
+    spares = []
+    problems = []
+    for component in design.components:
+        name = lefdef.plain_name(component.name)
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if match is None:
+            problems.append(f"{name} does not follow spare_<zone><group>_<kind>_<index>")
+            continue
+        zone, group, kind, index = match.groups()
+        if zone not in SPARE_ZONES:
+            problems.append(f"{name} is in zone {zone}, which is none of {', '.join(SPARE_ZONES)}")
+            continue
+        if kind not in SPARE_MIX:
+            problems.append(f"{name} is of kind {kind}, which the mix does not hold")
+            continue
+        spares.append({"component": component, "name": name, "zone": zone, "group": f"{zone}{int(group)}",
+                       "number": int(group), "kind": kind})
+    return spares, problems
+
+
+def check_spare_groups(report, design, library, spares, naming_problems, stages):
+    problems = list(naming_problems)
+    if not spares and not problems:
+        problems.append("no spare cells (no component named spare_*)")
+    banned = (banned_cells.BANNED_ANY_VT, banned_cells.BANNED_SLVT)
+    groups = {}
+    for spare in spares:
+        groups.setdefault(spare["group"], []).append(spare)
+        component = spare["component"]
+        wanted = SPARE_MIX[spare["kind"]][0]
+        if any(pattern.match(component.master) for pattern in banned):
+            problems.append(f"{spare['name']} is a {component.master}, which the kit update bans")
+        elif component.master != wanted:
+            problems.append(f"{spare['name']} is a {component.master}, not a {wanted}")
+        if component.status == "UNPLACED":
+            problems.append(f"{spare['name']} is not placed")
+        if spare["zone"] == "stage" and spare["number"] not in stages:
+            problems.append(f"{spare['name']} names stage {spare['number']}, which the design does not have")
+    for group, members in sorted(groups.items()):
+        counts = collections.Counter(spare["kind"] for spare in members)
+        for kind, (master, count) in SPARE_MIX.items():
+            if counts[kind] != count:
+                problems.append(f"group {group} holds {counts[kind]} {kind} cells, not {count}")
+    group_zones = collections.Counter(members[0]["zone"] for members in groups.values())
+    summary = (f"{len(spares)} spare cells in {len(groups)} groups ("
+               + ", ".join(f"{zone} {group_zones[zone]}" for zone in SPARE_ZONES)
+               + f"), each group of {sum(count for master, count in SPARE_MIX.values())} cells as the mix gives")
+    report.item("spare_groups", problems, summary)
+    return groups
+
+
+def tie_nets(netlist, members):
+    nets = {}
+    for spare in members:
+        if spare["kind"] in ("tielo", "tiehi"):
+            outputs = netlist.master(spare["component"].name).outputs()
+            nets[spare["kind"]] = netlist.net(spare["component"].name, outputs[0]) if outputs else None
+    return nets
+
+
+def spare_use(netlist, spare, ties, members, chain_loads):
+    # what makes a spare one in use, as a list of its pins and where they go
+    instance = spare["component"].name
+    master = netlist.master(instance)
+    kind = spare["kind"]
+    tie_set = {net for net in ties.values() if net is not None}
+    found = []
+    if kind in SPARE_GATES:
+        for pin in master.signal_inputs():
+            net = netlist.net(instance, pin)
+            if net is not None and net not in tie_set:
+                found.append(f"{pin} on {lefdef.plain_name(net)}")
+        for pin in master.outputs():
+            net = netlist.net(instance, pin)
+            if net is not None:
+                found.append(f"{pin} drives {lefdef.plain_name(net)}")
+    elif kind in ("tielo", "tiehi"):
+        own = {spare["component"].name for spare in members}
+        tie = ties.get(kind)
+        if tie is not None:
+            others = [(other, pin) for other, pin in netlist.design.nets[tie]
+                      if other not in own]
+            for other, pin in others[:3]:
+                name = "port" if other == "PIN" else lefdef.plain_name(other)
+                found.append(f"{master.outputs()[0]} drives {name} {lefdef.plain_name(pin)}")
+    elif kind == "flop":
+        net = netlist.net(instance, "D")
+        if net is not None and net not in tie_set:
+            found.append(f"D on {lefdef.plain_name(net)}")
+        for other, pin in chain_loads.get(instance, [])[:3]:
+            name = "port" if other == "PIN" else lefdef.plain_name(other)
+            found.append(f"QN drives {name} {lefdef.plain_name(pin)}")
+    return found
+
+
+def chain_stops(netlist, net):
+    # scan inputs that a net reaches through buffers, inverters and lockup latches, and the other
+    # pins on the way
+    stops = []
+    others = []
+    queue = [net]
+    seen = {net}
+    while queue and len(seen) < 512:
+        current = queue.pop(0)
+        for instance, pin in netlist.design.nets.get(current, []):
+            if instance == "PIN":
+                if lefdef.plain_name(pin).startswith("scan_out"):
+                    stops.append((instance, pin))
+                else:
+                    others.append((instance, pin))
+                continue
+            if instance == "*" or instance not in netlist.components:
+                continue
+            master = netlist.master(instance)
+            if pin in master.outputs():
+                continue
+            if netlist.is_scan_flop(instance):
+                (stops if pin == "SI" else others).append((instance, pin))
+                continue
+            master_name = netlist.components[instance].master
+            if (BUFFERS.match(master_name) or LATCHES.match(master_name)) and pin in master.signal_inputs():
+                for output in master.outputs():
+                    following = netlist.net(instance, output)
+                    if following is not None and following not in seen:
+                        seen.add(following)
+                        queue.append(following)
+                continue
+            others.append((instance, pin))
+    return stops, others
+
+
+def scan_source(netlist, net, scan_enable):
+    # what drives a scan input, back through buffers and inverters, or why it is no chain
+    for _ in range(64):
+        if net in scan_enable:
+            return f"is on {lefdef.plain_name(net)} of the scan_en tree"
+        found = netlist.driver(net)
+        if found is None:
+            return f"is on {lefdef.plain_name(net)}, which nothing drives"
+        kind, name = found
+        if kind == "port":
+            return None if name.startswith("scan_in") else f"is driven by port {name}"
+        master = netlist.master(name)
+        master_name = netlist.components[name].master
+        if master.subkind in ("TIEHIGH", "TIELOW"):
+            return f"is tied by {lefdef.plain_name(name)} ({master_name})"
+        if netlist.is_scan_flop(name) or LATCHES.match(master_name):
+            return None
+        if not BUFFERS.match(master_name):
+            return f"is driven by {lefdef.plain_name(name)} ({master_name}), not by the chain"
+        inputs = [netlist.net(name, pin) for pin in master.signal_inputs()]
+        if len(inputs) != 1 or inputs[0] is None:
+            return f"is driven by {lefdef.plain_name(name)}, whose input is not connected"
+        net = inputs[0]
+    return "passes more than 64 buffers"
+
+
+def check_spare_connections(report, netlist, groups, tapeout):
+    problems = []
+    used = {}
+    chain_loads = {}
+    flop_problems = []
+    scan_enable = netlist.tree(SCAN_ENABLE)
+    clocks = {CORE_CLOCK: netlist.tree(CORE_CLOCK), CONTROL_CLOCK: netlist.tree(CONTROL_CLOCK)}
+    flops = 0
+    for group, members in sorted(groups.items()):
+        ties = tie_nets(netlist, members)
+        on_clock = collections.Counter()
+        for spare in members:
+            instance = spare["component"].name
+            name = spare["name"]
+            master = netlist.master(instance)
+            kind = spare["kind"]
+            inputs = master.signal_inputs() if kind in SPARE_GATES else ["D"] if kind == "flop" else []
+            for pin in inputs:
+                if netlist.net(instance, pin) is None:
+                    problems.append(f"{name} {pin} is not connected")
+            if kind in ("tielo", "tiehi") and ties.get(kind) is None:
+                problems.append(f"{name} {master.outputs()[0]} is not connected")
+            if kind != "flop":
+                continue
+
+            flops += 1
+            net = netlist.net(instance, "SE")
+            if net is None:
+                flop_problems.append(f"{name} SE is not connected")
+            elif net not in scan_enable:
+                flop_problems.append(f"{name} SE is on {lefdef.plain_name(net)}, not on the scan_en tree")
+            elif scan_enable[net]:
+                flop_problems.append(f"{name} SE is on {lefdef.plain_name(net)}, which carries scan_en inverted")
+            net = netlist.net(instance, "CLK")
+            if net is None:
+                flop_problems.append(f"{name} CLK is not connected")
+            else:
+                below = [port for port, tree in clocks.items() if net in tree]
+                if not below:
+                    flop_problems.append(f"{name} CLK is on {lefdef.plain_name(net)}, below neither "
+                                         f"{CORE_CLOCK} nor {CONTROL_CLOCK}")
+                elif clocks[below[0]][net]:
+                    flop_problems.append(f"{name} CLK is on {lefdef.plain_name(net)}, which carries "
+                                         f"{below[0]} inverted")
+                else:
+                    on_clock[below[0]] += 1
+            net = netlist.net(instance, "SI")
+            if net is None:
+                flop_problems.append(f"{name} SI is not connected")
+            else:
+                why = scan_source(netlist, net, scan_enable)
+                if why is not None:
+                    flop_problems.append(f"{name} SI {why}")
+            net = netlist.net(instance, "QN")
+            if net is None:
+                flop_problems.append(f"{name} QN is not connected, so it ends no chain")
+            else:
+                stops, others = chain_stops(netlist, net)
+                if not stops:
+                    flop_problems.append(f"{name} QN on {lefdef.plain_name(net)} reaches no scan input "
+                                         "or scan_out port")
+                chain_loads[instance] = others
+        flop_count = sum(1 for spare in members if spare["kind"] == "flop")
+        if members[0]["zone"] == "control":
+            wanted = {CONTROL_CLOCK: 1, CORE_CLOCK: flop_count - 1}
+        else:
+            wanted = {CONTROL_CLOCK: 0, CORE_CLOCK: flop_count}
+        if sum(on_clock.values()) == flop_count and any(on_clock[port] != wanted[port] for port in wanted):
+            flop_problems.append(f"group {group} has " + " and ".join(
+                f"{on_clock[port]} flops on {port}'s tree" for port in wanted) + ", not " + " and ".join(
+                f"{wanted[port]}" for port in wanted))
+
+        for spare in members:
+            found = spare_use(netlist, spare, ties, members, chain_loads)
+            if found:
+                used[spare["name"]] = found
+
+    if tapeout:
+        for name, found in sorted(used.items()):
+            for use in found:
+                problems.append(f"{name} {use}, where a spare of the tape-out revision is tied and free")
+        summary = ("every spare gate on its group's tie nets with its output open, no tie driving "
+                   "another group's cells, every flop's D on a tie net")
+        report.item("spare_ties", problems, summary)
+    else:
+        for name, found in sorted(used.items()):
+            print(f"  used {name}: {', '.join(found)}")
+        report.item("spare_ties", problems, f"{len(used)} spares in use, the rest on their ties "
+                                            "with every input connected")
+    report.item("spare_flops", flop_problems,
+                f"{flops} spare flops with SE on the scan_en tree, CLK below {CORE_CLOCK} or {CONTROL_CLOCK} "
+                "and SI and QN in a chain")
+    return used
+
+
+def anchors(netlist, library, stages):
+    patterns = [("control", CONTROL_ANCHOR, None), ("output", OUTPUT_ANCHOR, None)]
+    patterns += [(f"stage{stage}", STAGE_ANCHOR, stage) for stage in sorted(stages)]
+    found = {}
+    for zone, pattern, stage in patterns:
+        centers = []
+        for component in netlist.design.components:
+            if component.status == "UNPLACED":
+                continue
+            match = pattern.match(lefdef.plain_name(component.name))
+            if match is None or (stage is not None and int(match.group(1)) != stage):
+                continue
+            box = lefdef.component_box(netlist.design, library, component)
+            centers.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        found[zone] = (sum(x for x, y in centers) / len(centers),
+                       sum(y for x, y in centers) / len(centers)) if centers else None
+    return found
+
+
+def spare_figures(report, netlist, library, spares, groups, used, stages):
+    design = netlist.design
+    standard_area = 0.0
+    standard_cells = 0
+    for component in design.components:
+        master = library.master(component.master)
+        if master.is_standard() and not master.is_physical():
+            standard_area += master.width * master.height
+            standard_cells += 1
+    mix = collections.Counter((spare["kind"], spare["component"].master) for spare in spares)
+    spare_area = 0.0
+    print("  spare cells by kind and master:")
+    print(f"    {'kind':8}{'master':24}{'cells':>7}{'area_um2':>10}")
+    for kind in SPARE_MIX:
+        for (found, master_name), count in sorted(mix.items()):
+            if found == kind:
+                master = library.master(master_name)
+                area = count * master.width * master.height
+                spare_area += area
+                print(f"    {kind:8}{master_name:24}{count:7d}{area:10.2f}")
+    print(f"    {'total':32}{len(spares):7d}{spare_area:10.2f}")
+    if standard_cells:
+        print(f"  spare share: {100.0 * spare_area / standard_area:.3f}% of the standard-cell area "
+              f"({standard_area:.1f} um2), {100.0 * len(spares) / standard_cells:.3f}% of the "
+              f"{standard_cells} standard cells")
+    group_zones = collections.Counter(members[0]["zone"] for members in groups.values())
+    print("  groups by zone: " + ", ".join(f"{zone} {group_zones[zone]}" for zone in SPARE_ZONES))
+
+    centroids = {}
+    for group, members in groups.items():
+        boxes = [lefdef.component_box(design, library, spare["component"]) for spare in members
+                 if spare["component"].status != "UNPLACED"]
+        if boxes:
+            centroids[group] = (sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
+                                sum(box[1] + box[3] for box in boxes) / (2 * len(boxes)))
+    free = {kind: set() for kind in SPARE_MIX}
+    for spare in spares:
+        if spare["name"] not in used and spare["group"] in centroids:
+            free[spare["kind"]].add(spare["group"])
+
+    problems = []
+    farthest = 0.0
+    places = anchors(netlist, library, stages)
+    print("  distance in um from each zone's anchor to the centroid of the nearest group with a free spare "
+          "of each kind (Manhattan):")
+    print(f"    {'zone':9}{'anchor x, y um':>16}  " + "".join(f"{kind:>7}" for kind in SPARE_MIX)
+          + "  nearest group")
+    for zone, place in places.items():
+        if place is None:
+            problems.append(f"no placed instance marks the anchor of zone {zone}")
+            continue
+        cells = []
+        for kind in SPARE_MIX:
+            reach = [abs(centroids[group][0] - place[0]) + abs(centroids[group][1] - place[1])
+                     for group in free[kind]]
+            if reach:
+                farthest = max(farthest, design.um(min(reach)))
+                cells.append(f"{design.um(min(reach)):7.1f}")
+            else:
+                cells.append(f"{'-':>7}")
+        nearest = min(centroids, key=lambda group: abs(centroids[group][0] - place[0])
+                      + abs(centroids[group][1] - place[1]), default="-")
+        anchor = f"{design.um(place[0]):.1f}, {design.um(place[1]):.1f}"
+        print(f"    {zone:9}{anchor:>16}  " + "".join(cells) + f"  {nearest}")
+    missing = [kind for kind in SPARE_MIX if not free[kind]]
+    summary = f"{len(places)} zone anchors, each within {farthest:.1f} um of a free spare of every kind"
+    if missing:
+        summary = f"{len(places)} zone anchors, no free spare of kind {' '.join(missing)}"
+    report.item("spare_reach", problems, summary)
+
+
+def check_spares(report, design, library, tapeout):
+    netlist = Netlist(design, library)
+    stages = {int(match.group(1)) for match in
+              (STAGE_ANCHOR.match(lefdef.plain_name(component.name)) for component in design.components) if match}
+    spares, naming_problems = find_spares(design)
+    groups = check_spare_groups(report, design, library, spares, naming_problems, stages)
+    if not spares:
+        return
+    used = check_spare_connections(report, netlist, groups, tapeout)
+    spare_figures(report, netlist, library, spares, groups, used, stages)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed design and the flow settings "
                                                  "to the floorplan and scan targets.")
     parser.add_argument("def_file", help="placed DEF, after scan stitching")
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's Tcl settings")
     parser.add_argument("--lef", nargs="+", help="LEF files (default: every LEF of the ASAP7 platform)")
+    spares = parser.add_mutually_exclusive_group()
+    spares.add_argument("--spares", action="store_true",
+                        help="check the spare cells of a tape-out revision, where every spare is tied and free")
+    spares.add_argument("--spares-used", action="store_true",
+                        help="check the spare cells of a metal-only revision, and list those in use")
     arguments = parser.parse_args()
 
     report = Report()
@@ -508,6 +957,8 @@ def main():
         check_macro_orientation(report, design, library, core, macros)
         check_chains(report, design, library, settings)
         check_layers(report, design, library, settings)
+        if arguments.spares or arguments.spares_used:
+            check_spares(report, design, library, arguments.spares)
     except (lefdef.InputError, ValueError, subprocess.TimeoutExpired) as error:
         print(f"FAIL floorplan_check: {error}")
         return 2

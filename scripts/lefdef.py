@@ -1,5 +1,6 @@
 import glob
 import gzip
+import hashlib
 import os
 import re
 
@@ -56,6 +57,7 @@ class Library:
     def __init__(self):
         self.masters = {}
         self.routing_layers = []
+        self.vias = {}
         self.sites = {}
 
     def master(self, name):
@@ -98,6 +100,7 @@ def read_lef(path, library):
     in_obs = False
     layer = None
     site = None
+    via = None
     with open_text(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -106,6 +109,12 @@ def read_lef(path, library):
             if skip_until is not None:
                 if words[:len(skip_until)] == skip_until:
                     skip_until = None
+                continue
+            if via is not None:
+                if words[0] == "LAYER" and len(words) > 1:
+                    library.vias[via].append(words[1].rstrip(";"))
+                if words == ["END", via]:
+                    via = None
                 continue
             if site is not None:
                 if words[0] == "SIZE":
@@ -129,7 +138,10 @@ def read_lef(path, library):
                     layer = words[1]
                 elif words[0] == "SITE" and len(words) > 1:
                     site = words[1]
-                elif words[0] in ("VIA", "VIARULE", "NONDEFAULTRULE") and len(words) > 1:
+                elif words[0] == "VIA" and len(words) > 1:
+                    via = words[1]
+                    library.vias[via] = []
+                elif words[0] in ("VIARULE", "NONDEFAULTRULE") and len(words) > 1:
                     skip_until = ["END", words[1]]
                 elif words[0] in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
                     skip_until = ["END", words[0]]
@@ -716,3 +728,334 @@ def read_cells(path, top=None):
     if path.endswith(".v") or path.endswith(".v.gz") or path.endswith(".sv"):
         return read_verilog_cells(path, top)
     raise InputError(f"{path}: neither a DEF (.def) nor a Verilog netlist (.v)")
+
+
+# wiring of a routed design, read line by line, with each net's shapes kept as a count and a
+# digest per layer
+
+class NetWiring:
+    def __init__(self, connections, use, layers):
+        self.connections = connections
+        self.use = use
+        self.layers = layers
+
+
+class Wiring:
+    def __init__(self, path):
+        self.path = path
+        self.name = None
+        self.dbu = None
+        self.die = None
+        self.rows = {}
+        self.components = {}
+        self.pins = {}
+        self.vias = {}
+        self.rules = {}
+        self.nets = {}
+        self.special_nets = {}
+        self.sections = set()
+
+
+def def_statements(path):
+    section = None
+    declared = 0
+    counted = 0
+    block = None
+    pending = []
+    with open_text(path) as handle:
+        for number, line in enumerate(handle, 1):
+            tokens = TOKEN.findall(line)
+            if not tokens or tokens[0].startswith("#"):
+                continue
+            if block is not None:
+                if tokens[:2] == ["END", block] or (block == "BEGINEXT" and tokens[0] == "ENDEXT"):
+                    block = None
+                continue
+            if not pending:
+                if tokens[0] == "END" and len(tokens) == 2:
+                    if tokens[1] == "DESIGN" and section is None:
+                        return
+                    if tokens[1] != section:
+                        raise InputError(f"{path}:{number}: END {tokens[1]} outside that section")
+                    if counted != declared:
+                        raise InputError(f"{path}: {section} declares {declared} items and holds {counted}")
+                    yield "END", [section]
+                    section = None
+                    continue
+                if section is None and tokens[0] in ("PROPERTYDEFINITIONS", "BEGINEXT"):
+                    block = tokens[0]
+                    continue
+            pending.extend(tokens)
+            if ";" not in tokens:
+                continue
+            while ";" in pending:
+                at = pending.index(";")
+                items = pending[:at]
+                pending = pending[at + 1:]
+                if section is None and items and items[0] in SECTIONS:
+                    section = items[0]
+                    try:
+                        declared = int(items[1]) if len(items) > 1 else 0
+                    except ValueError:
+                        raise InputError(f"{path}:{number}: cannot parse: {' '.join(items[:4])}")
+                    counted = 0
+                    yield "BEGIN", [section]
+                    continue
+                if section is not None:
+                    if not items or items[0] != "-":
+                        raise InputError(f"{path}:{number}: cannot parse in {section}: {' '.join(items[:8])}")
+                    counted += 1
+                yield section, items
+    raise InputError(f"{path}: ends without END DESIGN")
+
+
+def via_layers(items):
+    layers = []
+    at = 2
+    while at < len(items):
+        if items[at] == "+" and items[at + 1] == "LAYERS":
+            layers.extend(items[at + 2:at + 5])
+            at += 5
+        elif items[at] == "+" and items[at + 1] in ("RECT", "POLYGON"):
+            if items[at + 2] not in layers:
+                layers.append(items[at + 2])
+            at += 3
+        else:
+            at += 1
+    return layers
+
+
+def statement_digest(items):
+    return hashlib.blake2b(" ".join(items).encode(), digest_size=16).hexdigest()
+
+
+class Shapes:
+    def __init__(self, wiring, library, net):
+        self.wiring = wiring
+        self.library = library
+        self.net = net
+        self.by_layer = {}
+
+    def add(self, layer, shape):
+        self.by_layer.setdefault(layer, []).append(shape)
+
+    def via(self, name, x, y, extra):
+        found = self.wiring.vias.get(name)
+        if found is not None:
+            layers, digest = found
+        elif name in self.library.vias:
+            layers, digest = self.library.vias[name], ""
+        else:
+            raise InputError(f"{self.wiring.path}: net {self.net} uses via {name}, which neither the DEF "
+                             "nor the LEF files define")
+        for layer in layers:
+            self.add(layer, ("via", name, digest, x, y) + tuple(extra))
+        return [layer for layer in layers if layer in self.library.routing_layers]
+
+    def digests(self, rule):
+        result = {}
+        for layer, shapes in self.by_layer.items():
+            shapes.sort(key=repr)
+            text = repr((rule, shapes))
+            result[layer] = (len(shapes), hashlib.blake2b(text.encode(), digest_size=16).hexdigest())
+        return result
+
+
+def read_point(items, at, previous):
+    # ( x y [extension] ), where * repeats the previous coordinate
+    close = items.index(")", at)
+    values = items[at + 1:close]
+    if len(values) not in (2, 3):
+        raise ValueError
+    x = previous[0] if values[0] == "*" else int(values[0])
+    y = previous[1] if values[1] == "*" else int(values[1])
+    extension = int(values[2]) if len(values) == 3 else None
+    return (x, y, extension), close + 1
+
+
+PATH_OPTIONS = {"TAPER": 0, "TAPERRULE": 1, "STYLE": 1, "MASK": 1}
+
+
+def read_path(items, at, special, shapes):
+    # from the layer after ROUTED, FIXED, COVER or NOSHIELD up to the next '+' or the end
+    while True:
+        layer = items[at]
+        at += 1
+        width = None
+        if special:
+            width = int(items[at])
+            at += 1
+        options = []
+        while at < len(items):
+            if items[at] == "+" and items[at + 1] in ("SHAPE", "STYLE", "MASK"):
+                options.extend(items[at + 1:at + 3])
+                at += 3
+            elif items[at] in PATH_OPTIONS:
+                count = PATH_OPTIONS[items[at]]
+                options.extend(items[at:at + 1 + count])
+                at += 1 + count
+            else:
+                break
+        options = tuple(options)
+        previous = None
+        mask = None
+        virtual = False
+        while at < len(items):
+            word = items[at]
+            if word == "(":
+                point, at = read_point(items, at, previous)
+                if previous is not None and not virtual:
+                    ends = sorted([previous, point], key=lambda end: (end[0], end[1], end[2] or 0))
+                    shapes.add(layer, ("wire", width, options, mask, ends[0], ends[1]))
+                previous = point
+                mask = None
+                virtual = False
+            elif word == "MASK":
+                mask = items[at + 1]
+                at += 2
+            elif word == "VIRTUAL":
+                virtual = True
+                at += 1
+            elif word == "RECT":
+                if previous is None or items[at + 1] != "(" or items[at + 6] != ")":
+                    raise ValueError
+                dx1, dy1, dx2, dy2 = (int(value) for value in items[at + 2:at + 6])
+                shapes.add(layer, ("rect", mask, previous[0] + dx1, previous[1] + dy1,
+                                   previous[0] + dx2, previous[1] + dy2))
+                mask = None
+                at += 7
+            elif word == "NEW" or word == "+":
+                break
+            else:
+                if previous is None:
+                    raise ValueError
+                extra = [mask]
+                at += 1
+                if at < len(items) and items[at] in ORIENTATIONS:
+                    extra.append(items[at])
+                    at += 1
+                if at < len(items) and items[at] == "DO":
+                    extra.extend(items[at:at + 7])
+                    at += 7
+                metals = shapes.via(word, previous[0], previous[1], extra)
+                if layer in metals and len(metals) == 2:
+                    layer = metals[1] if metals[0] == layer else metals[0]
+                mask = None
+        if at < len(items) and items[at] == "NEW":
+            at += 1
+            continue
+        return at
+
+
+NET_SKIPPED = {"USE": 1, "SOURCE": 1, "WEIGHT": 1, "ORIGINAL": 1, "PATTERN": 1, "ESTCAP": 1,
+               "FREQUENCY": 1, "VOLTAGE": 1, "XTALK": 1, "FIXEDBUMP": 0, "SHIELDNET": 1}
+
+
+def read_net_wiring(wiring, library, items, special):
+    name = items[1]
+    connections = []
+    at = 2
+    while at < len(items) and items[at] == "(":
+        close = items.index(")", at)
+        group = items[at + 1:close]
+        if len(group) < 2:
+            raise ValueError
+        connections.append((group[0], group[1]))
+        at = close + 1
+    shapes = Shapes(wiring, library, plain_name(name))
+    use = "SIGNAL"
+    rule = None
+    while at < len(items):
+        if items[at] != "+":
+            raise ValueError
+        keyword = items[at + 1]
+        at += 2
+        if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            at = read_path(items, at, special, shapes)
+        elif keyword == "SHIELD":
+            at = read_path(items, at + 1, special, shapes)
+        elif keyword == "NONDEFAULTRULE":
+            rule = wiring.rules.get(items[at], items[at])
+            at += 1
+        elif keyword == "RECT" and special:
+            layer = items[at]
+            at += 1
+            if items[at] in ("+", "MASK"):
+                at += 3 if items[at] == "+" else 2
+            first, at = read_point(items, at, None)
+            second, at = read_point(items, at, first)
+            shapes.add(layer, ("rect", None, min(first[0], second[0]), min(first[1], second[1]),
+                               max(first[0], second[0]), max(first[1], second[1])))
+        elif keyword == "POLYGON" and special:
+            layer = items[at]
+            at += 1
+            points = []
+            previous = None
+            while at < len(items) and items[at] == "(":
+                previous, at = read_point(items, at, previous)
+                points.append(previous)
+            shapes.add(layer, ("polygon", tuple(points)))
+        elif keyword == "VIA" and special:
+            via = items[at]
+            at += 1
+            extra = [None]
+            if items[at] in ORIENTATIONS:
+                extra.append(items[at])
+                at += 1
+            previous = None
+            while at < len(items) and items[at] == "(":
+                previous, at = read_point(items, at, previous)
+                shapes.via(via, previous[0], previous[1], extra)
+        elif keyword == "PROPERTY":
+            while at < len(items) and items[at] != "+":
+                at += 1
+        elif keyword in NET_SKIPPED:
+            if keyword == "USE":
+                use = items[at]
+            at += NET_SKIPPED[keyword]
+        else:
+            raise ValueError
+    return name, NetWiring(tuple(sorted(connections)), use, shapes.digests(rule))
+
+
+def read_wiring(path, library):
+    wiring = Wiring(path)
+    for section, items in def_statements(path):
+        if section in ("BEGIN", "END"):
+            wiring.sections.add(items[0])
+            continue
+        try:
+            if section is None:
+                keyword = items[0] if items else ""
+                if keyword == "DESIGN":
+                    wiring.name = items[1]
+                elif keyword == "UNITS":
+                    wiring.dbu = int(items[3])
+                elif keyword == "DIEAREA":
+                    wiring.die = tuple(items[1:])
+                elif keyword == "ROW":
+                    wiring.rows[items[1]] = tuple(items[2:])
+                elif keyword not in STATEMENTS:
+                    raise ValueError
+            elif section == "COMPONENTS":
+                component = parse_component(items)
+                wiring.components[component.name] = component
+            elif section == "PINS":
+                wiring.pins[items[1]] = tuple(items[2:])
+            elif section == "VIAS":
+                wiring.vias[items[1]] = (via_layers(items), statement_digest(items))
+            elif section == "NONDEFAULTRULES":
+                wiring.rules[items[1]] = statement_digest(items)
+            elif section == "NETS":
+                name, net = read_net_wiring(wiring, library, items, False)
+                wiring.nets[name] = net
+            elif section == "SPECIALNETS":
+                name, net = read_net_wiring(wiring, library, items, True)
+                wiring.special_nets[name] = net
+        except (ValueError, IndexError, KeyError):
+            raise InputError(f"{path}: cannot parse in {section or 'the header'}: {' '.join(items[:12])}")
+    if wiring.dbu is None:
+        raise InputError(f"{path}: no UNITS DISTANCE MICRONS")
+    if wiring.die is None:
+        raise InputError(f"{path}: no DIEAREA")
+    return wiring

@@ -722,9 +722,10 @@ cleared. One record for each window on ``m_axis`` therefore holds only while
 the bit is clear. ``STALLS`` is unchanged in meaning, and a dropped record
 never causes a stall.
 
-A record is judged against the bit as the bit stands at the ``clk`` edge at
-which the record enters the two-entry output buffer, which is the edge before
-it would first be valid on ``m_axis`` when the buffer is free. At the ports this gives the same rule as for ``KEY_FIELDS``: a
+A record is judged against the bit as the bit stood one ``clk`` cycle before
+the edge at which the record enters the two-entry output buffer, which is the
+edge before it would first be valid on ``m_axis`` when the buffer is free. At
+the ports this gives the same rule as for ``KEY_FIELDS``: a
 write to ``RECORD_CONTROL`` is in force for every window whose last beat is
 accepted in or after the cycle in which the write response is valid
 (``s_axil_bvalid`` high). Windows accepted earlier can be judged with either

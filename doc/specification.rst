@@ -877,14 +877,17 @@ Register map and Dropping flagged records). ``metal/rtl.patch``, applied by
   the edge that completes a write to word address 0x009 with ``WSTRB[0]`` set,
   takes 0 while both synchronized resets are asserted (the rule of
   ``KEY_FIELDS``), and is read at 0x024. ``ID`` bits 31:16 read 0x0003.
-* ``record_output`` judges a record at the phase-2 edge of its slot, where it
-  would enter the two-entry output buffer: with the bit set and the record's
-  ``FLAG`` (record bit 32) set, the record does not arrive, so it takes no
-  entry, no ``m_axis`` transfer and no count. Records in the buffer are not
-  judged again.
+* ``record_output`` registers the bit on ``clk`` (``drop_flagged_q``) and judges
+  a record at the phase-2 edge of its slot, where it would enter the two-entry
+  output buffer: with the registered bit set and the record's ``FLAG`` (record
+  bit 32) set, the record does not arrive, so it takes no entry, no ``m_axis``
+  transfer and no count. Records in the buffer are not judged again.
 
-The bit is read by the core directly, as the key masks are, because
-``s_axil_aclk`` is divided from ``clk`` with rising edges aligned.
+The register on ``clk`` gives the wire from the register block at the west end
+to the output stage a cycle of its own. Without it the first edit missed setup
+by 246 ps at SS from the drop bit to ``m_axis_tvalid`` (run 022). The bit is
+otherwise read as the key masks are, because ``s_axil_aclk`` is divided from
+``clk`` with rising edges aligned.
 
 The layout is changed in metal alone. ``make slice6-metal-synth`` synthesizes
 the patched sources, and ``scripts/metal_edit.py`` checks that the only
@@ -902,9 +905,10 @@ group and none from a group within 4 um of a macro:
   input stay as the tape-out revision has them;
 * read: the read address compared with 0x024 and 0x000, merged into the data
   inputs of ``s_axil_rdata[0]`` and ``[16]`` by a NAND with their old input;
-* output stage: an AOI21 and an inverter take the drop term off the hash
-  stage's valid where it enters the output stage's entry logic, with the bit
-  carried from the register block by a spare BUFx4.
+* output stage: the bit crosses the die through three spare BUFx4 into a spare
+  flop of ``clk`` beside the output stage, and an OAI21 with two inverters takes
+  the drop term off the hash stage's valid where it enters the output stage's
+  entry logic.
 
 Port inputs are tapped after the hold buffers that the tape-out's repair put
 near the register block, so that the new paths see their delay. The edited

@@ -28,10 +28,13 @@ INPUTS = {
 # router found no clean access to the rewired cells of groups that the legaliser had pushed
 # against a macro's edge
 GROUP_USE = 8
+
+# buffers that carry the drop bit from the register block to the output stage, one every 60 um or so
+REPEATERS = 3
 MACRO_CLEARANCE_UM = 4.0
 
 # registers that the patched synthesis adds, and those whose next state the change reaches
-NEW_REGISTERS = [r"^u_control\.drop_flagged\$"]
+NEW_REGISTERS = [r"^u_control\.drop_flagged\$", r"^u_output\.drop_flagged_q\$"]
 READ_DATA = r"^u_control\.s_axil_rdata\\\[{bit}\\\]\$"
 
 
@@ -211,9 +214,11 @@ def main():
     plain = {name.replace("\\", "") for name in layout}
     added = sorted(name for name in synthesized if name not in plain)
     expected = [name for name in added if any(re.match(pattern, name) for pattern in NEW_REGISTERS)]
-    if len(added) != 1 or len(expected) != 1:
-        raise lefdef.InputError(f"the patched synthesis adds {added}, expected the drop register alone")
-    report.append(f"register added by the patched synthesis: {added[0]}")
+    if len(added) != len(NEW_REGISTERS) or len(expected) != len(NEW_REGISTERS):
+        raise lefdef.InputError(f"the patched synthesis adds {added}, expected the two drop registers alone")
+    report.append(f"registers added by the patched synthesis: {', '.join(added)}")
+    control_register, output_register = [next(name for name in added if re.match(pattern, name))
+                                         for pattern in NEW_REGISTERS]
 
     def flop_n(pattern):
         return netlist.net(netlist.one(pattern), "QN")
@@ -346,13 +351,27 @@ def main():
     if not entry_loads:
         raise lefdef.InputError("the hash stage's valid has no entry loads")
     flag = netlist.net(netlist.one(r"^u_output\.second_record\\\[32\\\]\$"), "D")
-    output_at = edit.near([valid_n, flag])
-    drop_far = edit.gate("buf4", [drop_n], label="drop_flagged_n toward the output stage")
-    drop_near = edit.gate("inv", [drop_far], near=output_at, label="drop_flagged at the output stage")
-    kept = edit.gate("aoi21", [drop_near, flag, valid_n], near=output_at, label="record_valid kept")
-    kept_n = edit.gate("inv", [kept], near=output_at, label="record_valid kept n")
+    output_at = edit.near([valid_n, flag] + [netlist.net(instance, pin) for instance, pin in entry_loads])
+
+    # the bit crosses the die through a buffer at each third of the way into a spare flop of clk
+    # beside the output stage, the register that the patch adds there
+    start = netlist.location(flop)
+    carried = drop
+    for step in range(REPEATERS):
+        fraction = step / REPEATERS
+        point = (start[0] + fraction * (output_at[0] - start[0]), start[1] + fraction * (output_at[1] - start[1]))
+        carried = edit.gate("buf4", [carried], near=point, label=f"drop_flagged repeater {step + 1}")
+    core_flops = lambda name: re.match(r"^spare_control\d+_flop_0$", name) is None
+    output_flop = spares.take("flop", output_at, only=core_flops)
+    edit.cells.append({"name": output_flop, "kind": "flop", "signal": "drop_flagged_q"})
+    edit.move(output_flop, "D", carried)
+    report.append(f"drop register on clk on {output_flop}, {REPEATERS} repeaters from the register block")
+    drop_near = netlist.net(output_flop, "QN")
+    flag_n = edit.gate("inv", [flag], near=output_at, label="FLAG n")
+    valid_true = edit.gate("inv", [valid_n], near=output_at, label="record_valid")
+    kept = edit.gate("oai21", [drop_near, flag_n, valid_true], near=output_at, label="record_valid kept n")
     for instance, pin in entry_loads:
-        edit.move(instance, pin, kept_n)
+        edit.move(instance, pin, kept)
     report.append(f"entry loads of {valid} moved: {len(entry_loads)} "
                   f"({', '.join(netlist.master_name(instance) for instance, _ in entry_loads)})")
 
@@ -388,7 +407,7 @@ def main():
             script.write(f"  {{{braced(connect['inst'])} {connect['pin']} {braced(connect['net'])}}}\n")
         script.write("}\n")
     with open(arguments.output.rsplit(".", 1)[0] + "_registers.txt", "w") as registers:
-        registers.write(f"{flop} {added[0]}\n")
+        registers.write(f"{flop} {control_register}\n{output_flop} {output_register}\n")
     with open(arguments.output.rsplit(".", 1)[0] + "_nets.txt", "w") as nets:
         nets.write("\n".join(sorted(changed)) + "\n")
     print("\n".join(report))

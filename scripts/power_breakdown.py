@@ -61,6 +61,7 @@ PORT_UNITS = [
 ]
 CLOCK_TREE = "clock tree"
 PHYSICAL = "physical"
+SPARES = "spare cells"
 BIG_NET = 64
 
 CLASSES = [
@@ -71,6 +72,7 @@ CLASSES = [
     "hold buffers",
     "port buffers",
     "combinational logic",
+    "spare cells",
     "physical",
     "leakage",
 ]
@@ -188,6 +190,8 @@ def read_netlist(path, directions):
 def classify(name, master):
     if master.startswith("fakeram"):
         return "macro"
+    if name.startswith("spare_"):
+        return "spare cells"
     if master.startswith(("TAPCELL", "DECAP", "FILLER")) or name.startswith("PHY_EDGE_ROW"):
         return "physical"
     if name.startswith("clkbuf_") or master.startswith("ICG"):
@@ -227,6 +231,8 @@ def place_units(instances):
             units[name] = PHYSICAL
         elif name.startswith("clkbuf_"):
             units[name] = CLOCK_TREE
+        elif name.startswith("spare_"):
+            units[name] = SPARES
         else:
             unit = named_unit(name)
             if unit:
@@ -262,7 +268,7 @@ def place_units(instances):
     # among equals the first unit by name
     for neighbours in (fanout, fanin, either):
         level = {name for name in instances if name not in units}
-        frontier = {name: units[name] for name in units if units[name] not in (PHYSICAL, CLOCK_TREE)}
+        frontier = {name: units[name] for name in units if units[name] not in (PHYSICAL, CLOCK_TREE, SPARES)}
         while level and frontier:
             reached = {}
             for name in level:
@@ -274,6 +280,18 @@ def place_units(instances):
             units.update(reached)
             level -= set(reached)
             frontier = reached
+    # a cell between spare cells alone, such as a hold buffer on the chain between two spare flops,
+    # is counted with them
+    chain = {name for name in instances if name not in units}
+    while chain:
+        joined = {name for name in chain
+                  if either[name] and all(units.get(other) == SPARES or other in chain for other in either[name])
+                  and any(units.get(other) == SPARES for other in either[name])}
+        if not joined:
+            break
+        for name in joined:
+            units[name] = SPARES
+        chain -= joined
     unplaced = sorted(name for name in instances if name not in units)
     for name in [n for n in units if n.startswith('port ')]:
         del units[name]

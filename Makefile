@@ -261,6 +261,7 @@ XCHECK_NETLIST ?= $(FLOW_DIR)/synth/$(TOP).v
 XCHECK_RTL ?= $(RTL_FILES)
 SCAN_TB ?= tb/scan_shift_tb.sv
 XCHECK_TB ?= tb/xcheck_tb.sv
+XCHECK_PLUSARGS ?=
 
 .PHONY: scan-shift xcheck xcheck-rtl xcheck-netlist sim-selftest
 
@@ -285,7 +286,7 @@ xcheck-netlist:
 	@mkdir -p $(SIM_DIR)/xcheck
 	bash scripts/cell_models.sh $(SIM_DIR)/cells
 	printf '%s\n' "-f $(SIM_DIR)/cells/cells.f" $(MODEL_FILES) $(XCHECK_NETLIST) $(XCHECK_TB) > $(SIM_DIR)/xcheck/netlist.f
-	$(call simulate,$(SIM_DIR)/xcheck/netlist.f,xcheck_tb,+view=netlist)
+	$(call simulate,$(SIM_DIR)/xcheck/netlist.f,xcheck_tb,+view=netlist $(XCHECK_PLUSARGS))
 
 sim-selftest:
 	bash scripts/sim_selftest.sh $(SCAN_NETLIST) $(XCHECK_NETLIST)
@@ -802,6 +803,7 @@ signoff-slice6-metal:
 own-checks-metal: slice6-metal slice6-metal-footprint
 	$(SLICE6_FLOW) own-checks FINAL_DEF=$(METAL_DIR)/final/decap_slice6.def FINAL_NETLIST=$(METAL_DIR)/final/decap_slice6.v \
 	  FLOORPLAN_CHECK_FLAGS=--spares-used SIM_DIR=$(METAL_DIR)/sim SCAN_TB=$(METAL_SRC)/tb/scan_shift_tb.sv \
-	  XCHECK_TB=$(METAL_SRC)/tb/xcheck_tb.sv XCHECK_RTL="$(METAL_RTL_FILES)" XCHECK_NETLIST=$(METAL_DIR)/final/decap_slice6.v
+	  XCHECK_TB=$(METAL_SRC)/tb/xcheck_tb.sv XCHECK_RTL="$(METAL_RTL_FILES)" XCHECK_NETLIST=$(METAL_DIR)/final/decap_slice6.v \
+	  XCHECK_PLUSARGS=+chains
 	python3 scripts/metal_changes.py $(SLICE6_DIR)/flow/final/decap_slice6.def $(METAL_DIR)/final/decap_slice6.def
 	$(MAKE) metal-changes-selftest

@@ -103,11 +103,17 @@ module xcheck_tb;
   int first_unknown [OUTPUTS];
   int passed = 0;
   int failed = 0;
+  int judged = OUTPUTS;
   string view = "design";
 
   initial begin
     if (!$value$plusargs("view=%s", view))
       view = "design";
+
+    // in a netlist with stitched chains scan_out is the last flop of each chain, which no reset
+    // sets and which is no control output in functional mode, so it is left out and said so
+    if ($test$plusargs("chains"))
+      judged = OUTPUTS - 1;
     for (int index = 0; index < OUTPUTS; index++)
       first_unknown[index] = -1;
 
@@ -137,7 +143,9 @@ module xcheck_tb;
         end
     end
 
-    for (int index = 0; index < OUTPUTS; index++) begin
+    for (int index = judged; index < OUTPUTS; index++)
+      $display("NOT JUDGED %s %s: the end of a stitched scan chain", view, NAMES[index]);
+    for (int index = 0; index < judged; index++) begin
       string problems;
       problems = "";
       if (index < HANDSHAKES && unknown_in_reset[index] != 0)

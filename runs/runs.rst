@@ -249,3 +249,27 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 380.16 x 95.04 / 388.80 x 97.20
      - 70,693 / 72,198 / 79,779
+   * - `021 <021-spare-cells.rst>`_
+     - e9d5d3c
+     - 6
+     - release 1.4's tape-out revision with 646 spare cells, three layouts; layout 3 judged with
+       ``--record``: SIGNOFF OPEN on the pending standard-cell goal alone (17.42 mW)
+     - +29.1
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 388.80 x 97.20
+     - 80,571
+   * - `022 <022-metal-edit.rst>`_
+     - e9d5d3c
+     - 6
+     - metal-only edit of RECORD_CONTROL on 71 spares, two edits; edit 1 missed setup by 246 ps
+       at sign-off, edit 2 registers the bit beside the output stage
+     - -246.3 (edit 1)
+     - -1,133 (edit 1)
+     - not judged (edit 1)
+     - 0
+     - 0
+     - 388.80 x 97.20
+     - 80,571

@@ -105,7 +105,7 @@ if [ "$status" -eq 0 ] && \
    grep -qF "  net $chain: pins, wiring on M5 M6 V5" "$work/rewired.log" && \
    grep -qF "  net $tie: pins, wiring unchanged" "$work/rewired.log" && \
    grep -qF "nets changed: 2 of " "$work/rewired.log" && \
-   grep -F "  used $gate (" "$work/rewired.log" | grep -qF "): A on $chain" && \
+   grep -F "  used $gate (" "$work/rewired.log" | grep -qF "): A moves from $tie to $chain" && \
    grep -q "^PASS metal_changes: .*, masks changed M5 M6 V5, cells rewired 1$" "$work/rewired.log"; then
   record pass "metal_changes passes on rewired: $(tail -n 1 "$work/rewired.log")"
 else

@@ -199,5 +199,33 @@ The 139 changed nets::
     spare_grid17_low, spare_grid18_high, spare_grid18_low, spare_grid19_high, spare_stage1_low
     spare_stage5_flop_1_QN, spare_stage5_low
 
-Not checked here: the mutant draw, scan shift and four-state checks on the metal database, and
-its whole sign-off run, which the release run makes (run 023).
+Tests and own checks
+--------------------
+
+The bench's new tests (``drop_registers``, ``drop_directed``, ``drop_meet``, ``drop_resets`` and
+``drop_first_access``) run in one entry of ``metal/design.json`` together with ``registers``,
+since the design check allows twelve entries and the derivative has twelve. They were written
+from the interface without the RTL. Run on 14 changed copies of the patched RTL (scratch copies,
+not kept), they failed on 13, among them a copy that counted dropped records in ``FLAGGED``
+(caught by ``drop_meet`` alone, in the trial where the held flagged record is taken at the edge
+at which the next one is dropped), copies in which either reset alone cleared the bit, one that
+ignored the strobes and one that read version 0x0002. The one that passed delays the bit by 8
+cycles, which the ports cannot show. In ``drop_directed`` a burst of 93 windows gives 3.000
+cycles per record, and its 77 unflagged records leave at the same edges with the bit set.
+
+The bench now ends with exit status 1 after ``BENCH FAIL``. ``make bench-selftest`` inverts one
+bit of the first expected record of a copy of the directed cases and passes only on a non-zero
+exit status with the failure at window 0; with the former bench it failed (exit status 0). It is
+in CI.
+
+``make own-checks-metal`` in the working tree at commit ff3b61c passed: the floorplan and scan
+check with ``--spares-used`` (71 spares in use, 68 spare flops on the chains, 16 chains of 992 to
+997 flops), SLVT 2.92%, no banned cell, scan shift on all 16 chains of the metal netlist, the
+four-state checks of the patched RTL and of the metal netlist, ``scripts/metal_changes.py``, its
+selftest, and the footprint against release 1.2's LEF. The four-state check of the metal netlist
+first failed on ``scan_out``, unknown in all 48 cycles after the release: in a netlist with
+stitched chains it is the last flop of each chain, which no reset sets. The check now leaves it
+out on such a netlist and prints ``NOT JUDGED netlist scan_out``.
+
+Not checked here: the mutant draw and the whole sign-off run of the metal database, which the
+release run makes (run 023).

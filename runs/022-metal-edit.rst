@@ -218,7 +218,10 @@ bit of the first expected record of a copy of the directed cases and passes only
 exit status with the failure at window 0; with the former bench it failed (exit status 0). It is
 in CI.
 
-``make own-checks-metal`` in the working tree at commit ff3b61c passed: the floorplan and scan
+``make own-checks-metal`` in the working tree at commit ff3b61c passed every part but the last
+case of ``scripts/metal_changes_selftest.sh``, whose expected line still named a spare's pin in
+the script's former wording; with the expectation corrected (commit 6912e3a) both cases passed.
+The parts that passed: the floorplan and scan
 check with ``--spares-used`` (71 spares in use, 68 spare flops on the chains, 16 chains of 992 to
 997 flops), SLVT 2.92%, no banned cell, scan shift on all 16 chains of the metal netlist, the
 four-state checks of the patched RTL and of the metal netlist, ``scripts/metal_changes.py``, its

@@ -777,6 +777,20 @@ $(METAL_DIR)/final/$(TOP).png: $(METAL_DIR)/final/$(TOP).odb flow/picture.tcl fl
 slice6-metal: slice6-metal-edit
 	$(SLICE6_FLOW) metal-routed
 
+# the layout timer on the metal database's extracted wires, one mode a session, so that a miss is
+# seen before the sign-off run
+.PHONY: metal-timing slice6-metal-timing
+metal-timing: $(METAL_DIR)/timing/timing_func.rpt $(METAL_DIR)/timing/timing_shift.rpt
+
+$(METAL_DIR)/timing/timing_%.rpt: $(METAL_DIR)/final/$(TOP).odb flow/metal_timing.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	$(call timed,METAL_DIR=$(METAL_DIR) METAL_TIMING_MODE=$* $(call place_and_route,flow/metal_timing.tcl),$(@D)/timing_$*.log)
+	@grep -m1 "^worst slack max" $@
+	@echo "pins over a slew, capacitance or fanout limit: $$(grep -c VIOLATED $(@D)/limits_$*.rpt)"
+
+slice6-metal-timing: slice6-metal
+	$(SLICE6_FLOW) metal-timing
+
 # its hand-off views, with the derivative's extraction rules, and its footprint against release 1.2's
 METAL_VIEWS_INPUTS = $(METAL_DIR)/final/$(TOP).odb flow/views.tcl constraints/shift.sdc $(FLOW_SETTINGS)
 $(METAL_DIR)/views/inputs.sha256: $(METAL_VIEWS_INPUTS) FORCE

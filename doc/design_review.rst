@@ -545,7 +545,7 @@ added rows M1 to M5.
        leaves them free of ``dont_touch``. Gates and ties keep it. The scan
        step stitches the spare flops into the 16 chains.
      - scan shift on all 16 chains of the tape-out revision (run 021) and of
-       the metal database (runs 022 and 023);
+       the metal database (run 022);
        ``scripts/floorplan_check.py --spares`` checks each spare flop's scan
        enable, clock and scan input, and
        ``scripts/spares_selftest.sh`` sees it fail on a spare flop with its
@@ -586,4 +586,6 @@ added rows M1 to M5.
      - The standard draw runs on the changed design, with a count of the
        mutants that land in the new logic, and the directed cases cover the
        bit.
-     - the metal configuration's ``mutants`` check in the release run (run 023)
+     - the metal configuration's ``mutants`` check in the release run (run 023);
+       open: that run's report was lost before the count was read, so the
+       row has no figure

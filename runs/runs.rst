@@ -273,3 +273,16 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 388.80 x 97.20
      - 80,571
+   * - `023 <023-release-1.4.rst>`_
+     - e9d5d3c, d721189
+     - 6
+     - release run of release 1.4 (three configurations passed; the machine was replaced before
+       the rest was read) and the metal database judged again: edit 2 misses setup and slew,
+       and a third edit at the layout timer misses on the AXI4-Lite write path
+     - -202.2 (edit 2)
+     - -951 (edit 2)
+     - +2.6 / +1.5
+     - 0
+     - 0
+     - 388.80 x 97.20
+     - 80,571

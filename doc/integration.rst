@@ -38,15 +38,16 @@ the mean clock arrival at the block's port registers. The block uses the rest
 of the period. Minimum delays are 0 ps. An input must not change before the
 clock edge, and an output does not change before it.
 
-===========================  ======================  ============  ===========  ==================  =====
-Interface                    Ports                   Clock         Chip's side  Driver              Load
-===========================  ======================  ============  ===========  ==================  =====
-Header windows in (west)     ``s_axis_*``            ``clk``       360 ps       BUFx2_ASAP7_75t_R   4 fF
-Flow records out (east)      ``m_axis_*``            ``clk``       410 ps       BUFx4_ASAP7_75t_R   20 fF
-AXI4-Lite (west, north end)  ``s_axil_*``            ``axil_clk``  900 ps       BUFx2_ASAP7_75t_R   10 fF
-Other ports in ``func``      clocks, resets, test                  455 ps       BUFx4_ASAP7_75t_R   10 fF
-Every port in ``shift``      all                     10 ns         2.5 ns       BUFx4_ASAP7_75t_R   10 fF
-===========================  ======================  ============  ===========  ==================  =====
+===========================  ===================================  ============  ===========  =================  =====
+Interface                    Ports                                Clock         Chip's side  Driver             Load
+===========================  ===================================  ============  ===========  =================  =====
+Header windows in (west)     ``s_axis_*``                         ``clk``       360 ps       BUFx2_ASAP7_75t_R  4 fF
+Flow records out (east)      ``m_axis_*``                         ``clk``       410 ps       BUFx4_ASAP7_75t_R  20 fF
+AXI4-Lite (west, north end)  ``s_axil_*``                         ``axil_clk``  900 ps       BUFx2_ASAP7_75t_R  10 fF
+Other ports in ``func``      ``clk``, ``rst_n``, test                           455 ps       BUFx4_ASAP7_75t_R  10 fF
+AXI4-Lite clock and reset    ``s_axil_aclk``, ``s_axil_aresetn``                455 ps       BUFx2_ASAP7_75t_R  10 fF
+Every port in ``shift``      all                                  10 ns         2.5 ns       BUFx4_ASAP7_75t_R  10 fF
+===========================  ===================================  ============  ===========  =================  =====
 
 This leaves the block 549 ps on the stream port, 499 ps on the record port and
 918 ps on the AXI4-Lite port, less the clock uncertainty. The 410 ps on the
@@ -60,8 +61,9 @@ Clocks
 ``clk`` runs at 909 ps. The chip divides ``s_axil_aclk`` (1818 ps) from it and
 brings it to a separate pin beside ``clk``, with rising edges aligned to every
 second ``clk`` rising edge. The block does not depend on which ``clk`` edges
-are the aligned ones. Both clock pins are timed with a BUFx4_ASAP7_75t_R
-driver.
+are the aligned ones. ``clk`` is timed with a BUFx4_ASAP7_75t_R driver, and
+``s_axil_aclk`` with a BUFx2_ASAP7_75t_R driver, like the other AXI4-Lite
+inputs.
 
 The rising edges of ``clk`` and ``s_axil_aclk`` may differ by at most 20 ps at
 the block's pins, at every corner, and the chip must meet this. The block's
@@ -92,10 +94,16 @@ Reset low           Effect
 
 Descriptors, the class table and the staging registers keep their values
 through either reset. In the key-select database ``KEY_FIELDS`` keeps its value
-too, and takes its power-up value 0x1F3F only while both resets are low
-together. At power-up both resets must therefore be low together for at least
-two rising edges of ``s_axil_aclk``, with both clocks running. A reset of one domain alone leaves the flow key
-as software set it, so the flow table sees no flow under two keys.
+too, and takes its power-up value 0x1F3F while both synchronized resets are
+asserted, as does ``RECORD_CONTROL`` (0) in the metal revision. At power-up both
+resets must therefore be low together for at least two rising edges of
+``s_axil_aclk``, with both clocks running. A reset of one domain alone leaves
+the flow key as software set it, so the flow table sees no flow under two keys,
+when it begins at least three rising edges of ``s_axil_aclk`` after the other
+reset rises. A reset pin that falls less than three rising edges of
+``s_axil_aclk`` after the other one rises may also give ``KEY_FIELDS`` and
+``RECORD_CONTROL`` their power-up values, because the other synchronized reset
+is still asserted then.
 
 The port aggregator and the flow table must be reset with ``rst_n``. A window
 cut by a core reset cannot be told from a one-beat window, so the aggregator

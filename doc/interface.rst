@@ -378,6 +378,8 @@ then records nothing of its header.
 9. Fragments. An IPv4 header with a non-zero fragment offset (bits 12:0 of
    bytes 6 and 7), or an IPv6 fragment header with a non-zero offset (bits
    15:3 of bytes 2 and 3), ends the walk normally with ``FRAGMENT`` set.
+   The identifier of step 7 is kept, with ``TERMINAL`` 2 only if the word at
+   H[0] is not zero, and ``ESP`` is not set.
 10. End. ``TERMINAL`` 1 ends the walk normally. ``TERMINAL`` 2 reads the
     32-bit word at ``H[0]``: zero (the IKE marker) ends the walk normally as
     plain UDP and captures no identifier, any other value captures the
@@ -771,7 +773,8 @@ the bytes written in read-write registers.
      - ``DESC_WRITE``
      - WO
      - Writes ``{DESC_HI, DESC_LO}``. Bits 6:0: descriptor address. Bits 11:8:
-       stage, 1 to ``STAGES``. Bit 15: every stage. Reads as zero
+       stage, 1 to ``STAGES``. Bit 15: every stage. Other bits are ignored.
+       Reads as zero
    * - 0x020
      - ``KEY_FIELDS``
      - RW
@@ -803,17 +806,24 @@ the bytes written in read-write registers.
      - ``STALLS``
      - RO
      - Cycles in which ``m_axis_tvalid`` is high and ``m_axis_tready`` low
+       (counted at the edge that ends the cycle)
 
-A write to ``DESC_WRITE`` with any strobe set starts a descriptor write. Its
+A write to ``DESC_WRITE`` with any strobe set starts a descriptor write, with
+the stage and address from the whole data word, whatever the strobes. Its
 write response is given only when the descriptor is in the SRAM of every
 stage named, so a read or a window that follows the response sees the new
 value. A stage number of 0 or above ``STAGES``, without bit 15, writes
 nothing and is answered at once. ``DESC_LO`` and ``DESC_HI`` may be written
 again as soon as the response is seen.
 
-The slave takes one write and one read at a time. Write address and write
-data may arrive in either order or together. A new write is not accepted
-until the response of the previous one has been taken.
+The slave takes one write and one read at a time. Outside reset,
+``s_axil_awready`` is high until a write address is accepted and again from
+the edge after the one that takes its write response, ``s_axil_wready``
+likewise for write data, and ``s_axil_arready`` is high until a read address
+is accepted and again from the edge after the one that takes its read data,
+whether or not a valid is high. Write address and write data may arrive in
+either order or together. A new write is not accepted until the response of
+the previous one has been taken.
 
 Counters are 32 bits, wrap, and are cleared while ``rst_n`` is low. A read
 returns the count at the edge that accepts the read: every event counted at an
@@ -843,7 +853,8 @@ Requests that meet
      - As the counter rule above.
    * - Descriptor write and ``STATUS`` read
      - ``STATUS`` bit 0 is set from the edge that accepts the write until the
-       response is valid.
+       response is valid. A read returns ``STATUS`` as it stood before the edge
+       that accepts the read, as for the counters.
    * - ``KEY_FIELDS`` write and the records in flight
      - As the write rule of section Key selection. A record never mixes fields
        of the old and the new selection.
@@ -852,9 +863,9 @@ Requests that meet
        is on ``m_axis`` or waits behind it when the bit is set is still sent,
        and one that is dropped is never sent later.
    * - Two requests in the same cycle, read and write
-     - Independent. A read of a class entry, of ``KEY_FIELDS`` or of
-       ``RECORD_CONTROL`` in the same cycle as its write returns the old
-       value.
+     - Independent. A read of a class entry, of ``DESC_LO``, ``DESC_HI``,
+       ``KEY_FIELDS`` or ``RECORD_CONTROL`` in the same cycle as its write
+       returns the old value.
 
 Resets
 ------
@@ -890,12 +901,20 @@ synchronizer of its own clock. ``test_mode`` bypasses both synchronizers.
    * - Both low together
      - As each alone. In addition ``KEY_FIELDS`` takes 0x1F3F and
        ``RECORD_CONTROL`` takes 0 while both synchronized resets are asserted,
-       which the integration notes require at power-up.
+       which the integration notes require at power-up. A reset pin that falls
+       less than three rising edges of ``s_axil_aclk`` after the other one
+       rises may also give ``KEY_FIELDS`` and ``RECORD_CONTROL`` their
+       power-up values. A reset of one domain alone keeps them when it begins
+       at least three rising edges of ``s_axil_aclk`` after the other reset
+       rises.
    * - Release
      - Ready and valid outputs of a domain rise at the third rising edge of
        its clock after its reset input rises, when the logic behind them has
        left reset. A transfer or access that is presented in the first cycle
        after the release is held by its master and accepted once ready rises.
+       After ``rst_n`` alone, ``s_axil_awready``, ``s_axil_wready`` and
+       ``s_axil_arready`` rise at the third rising edge of ``s_axil_aclk``
+       after ``rst_n`` rises.
 
 ``KEY_FIELDS`` is not cleared by either reset alone, because the flow table
 downstream is not cleared with it and must not see one flow under two keys.

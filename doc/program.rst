@@ -803,8 +803,8 @@ choice, the model takes the reading below, and the RTL is checked against it.
      - ``NXT_KIND`` 4 and 5 both match with kind bit 19. ``NXT_KIND`` 0 gives class 0
        before the override.
    * - Headers past the window
-     - Steps 1 to 3 come before the window test, and bytes past the valid length read
-       as zero. A header that starts at the valid length therefore gives reason 4 for an
+     - Steps 1 to 3 come before the window test, and bytes whose ``tkeep`` bit is clear
+       read as zero. A header that starts at the valid length therefore gives reason 4 for an
        IP header (version 0) and reason 5 for a GTP-U extension header (0 words), and
        reason 3 only where those tests pass.
    * - Identifier values
@@ -827,8 +827,8 @@ choice, the model takes the reading below, and the RTL is checked against it.
        overlong window has no walk and so no tuple. Reason 9 is tested only when the
        tuple is present, the protocol has ports and ``FRAGMENT`` is clear.
    * - Reason 10
-     - Tested only when an IPv4 or IPv6 header made an IP record. ``FRAGMENT`` does not
-       prevent it, and a later fragment whose protocol is 0, 43, 44 or 60 is flagged.
+     - Tested only when an IPv4 or IPv6 header made an IP record. Neither ``FRAGMENT`` nor
+       ``ESP`` prevents it, and a later fragment whose protocol is 0, 43, 44 or 60 is flagged.
    * - Depth at reason 8
      - The last stage continued, so its layer is counted and ``DEPTH`` equals ``STAGES``.
    * - Overlong window

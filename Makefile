@@ -147,7 +147,7 @@ PLACED_DEF = $(FLOW_DIR)/detail/$(TOP).def
 ci: ci-sources
 	$(MAKE) -j 3 ci-function ci-proofs ci-flow
 
-ci-sources: keys-src slice6-src slice6-metal-src eco-kit
+ci-sources: keys-src slice6-src slice6-metal-src readies-src eco-kit
 
 ci-function:
 	$(MAKE) function
@@ -481,7 +481,8 @@ keys-hash: keys
 	  $(KEYS_DIR)/reports/hash_$$stage.rpt | sed -n 3p)"; done
 
 keys-changes: keys
-	python3 scripts/eco_changes.py $(ECO_DIR)/final/$(TOP).def $(KEYS_DIR)/final/$(TOP).def --limit 2 --cells-only
+	python3 scripts/eco_changes.py $(READIES_DIR)/eco/final/$(TOP).def $(READIES_DIR)/keys/final/$(TOP).def --limit 2 \
+	  --cells-only
 
 # sign-off: the three released databases and the derivative rebuilt to GDS, the released DEF
 # files compared with their recorded checksums, the sign-off command on each configuration, and
@@ -503,7 +504,7 @@ SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS = 4
 SIGNOFF_RUNS ?= 2
 
-signoff: routed views eco eco-views keys keys-views slice6 slice6-views slice6-metal slice6-metal-views
+signoff: routed eco keys slice6 slice6-metal readies readies-all-views
 	$(MAKE) released-defs
 	@mkdir -p $(dir $(MEMORY_LOG)) && rm -f $(MEMORY_LOG)
 	$(measure) $(MAKE) -k -j $(SIGNOFF_RUNS) signoff-frozen signoff-eco signoff-keys signoff-slice6 \
@@ -511,15 +512,16 @@ signoff: routed views eco eco-views keys keys-views slice6 slice6-views slice6-m
 
 own-checks-all:
 	$(MAKE) signoff-eco-start
-	$(MAKE) own-checks
+	$(MAKE) own-checks FINAL_DEF=$(READIES_DIR)/flow/final/$(TOP).def FINAL_NETLIST=$(READIES_DIR)/flow/final/$(TOP).v \
+	  XCHECK_RTL="$(call readies_files,readies/design.json)" XCHECK_NETLIST=$(READIES_DIR)/synth/$(TOP).v
 	$(MAKE) own-checks-eco
 	$(MAKE) own-checks-keys
 	$(MAKE) own-checks-slice6
 	$(MAKE) own-checks-metal
 
-# the DEF files of runs 007, 008 and 012, which later changes must leave as they are, and those of
-# the derivative's revision and its metal database
-released-defs: routed eco keys slice6 slice6-metal
+# the DEF files of runs 007, 008 and 012, which later changes must leave as they are, those of the
+# derivative's revision and its metal database, and those of the five with the core reset's edit
+released-defs: routed eco keys slice6 slice6-metal readies
 	sha256sum -c signoff/released_defs.sha256
 
 signoff-frozen:
@@ -534,7 +536,7 @@ signoff-keys:
 # timing of the signed-off layout with the kit update's wires, before the eco's repair; a miss
 # here is what the eco is for, so it is reported and does not stop the run
 signoff-eco-start:
-	signoff run $(ECO_CONFIG) -D layout=$(basename $(FINAL_DEF)) --only slack,electrical -j 2 \
+	signoff run $(ECO_CONFIG) -D layout=$(READIES_DIR)/flow/final/$(TOP) --only slack,electrical -j 2 \
 	  --out build/signoff/eco_start || \
 	  echo "the signed-off layout misses a limit with the kit update's wires (build/signoff/eco_start)"
 
@@ -547,24 +549,26 @@ own-checks: routed
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck
 
+# the checks of the delivered databases read them with the core reset's edit (flow/readies.mk)
 own-checks-eco: eco eco-changes
-	python3 scripts/floorplan_check.py $(ECO_DIR)/final/$(TOP).def
-	python3 scripts/vt_share.py $(ECO_DIR)/final/$(TOP).def
-	python3 scripts/banned_cells.py $(ECO_DIR)/final/$(TOP).def
-	python3 scripts/cell_count.py $(ECO_DIR)/final/$(TOP).def
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/final/$(TOP).v SIM_DIR=build/sim_eco
+	python3 scripts/floorplan_check.py $(READIES_DIR)/eco/final/$(TOP).def
+	python3 scripts/vt_share.py $(READIES_DIR)/eco/final/$(TOP).def
+	python3 scripts/banned_cells.py $(READIES_DIR)/eco/final/$(TOP).def
+	python3 scripts/cell_count.py $(READIES_DIR)/eco/final/$(TOP).def
+	$(MAKE) scan-shift SCAN_NETLIST=$(READIES_DIR)/eco/final/$(TOP).v SIM_DIR=build/sim_eco
 
 eco-changes: eco
-	python3 scripts/eco_changes.py $(FINAL_DEF) $(ECO_DIR)/final/$(TOP).def --limit 12
+	python3 scripts/eco_changes.py $(READIES_DIR)/flow/final/$(TOP).def $(READIES_DIR)/eco/final/$(TOP).def --limit 12
 
 # the key-select database, with its gate simulations of the patched sources
 own-checks-keys: keys keys-changes
-	python3 scripts/floorplan_check.py $(KEYS_DIR)/final/$(TOP).def
-	python3 scripts/vt_share.py $(KEYS_DIR)/final/$(TOP).def
-	python3 scripts/banned_cells.py $(KEYS_DIR)/final/$(TOP).def
-	python3 scripts/cell_count.py $(KEYS_DIR)/final/$(TOP).def
-	$(MAKE) scan-shift SCAN_NETLIST=$(KEYS_DIR)/final/$(TOP).v SIM_DIR=build/sim_keys
-	$(MAKE) xcheck XCHECK_RTL="$(KEYS_RTL_FILES)" XCHECK_NETLIST=$(KEYS_DIR)/synth/$(TOP).v SIM_DIR=build/sim_keys
+	python3 scripts/floorplan_check.py $(READIES_DIR)/keys/final/$(TOP).def
+	python3 scripts/vt_share.py $(READIES_DIR)/keys/final/$(TOP).def
+	python3 scripts/banned_cells.py $(READIES_DIR)/keys/final/$(TOP).def
+	python3 scripts/cell_count.py $(READIES_DIR)/keys/final/$(TOP).def
+	$(MAKE) scan-shift SCAN_NETLIST=$(READIES_DIR)/keys/final/$(TOP).v SIM_DIR=build/sim_keys
+	$(MAKE) xcheck XCHECK_RTL="$(call readies_files,readies/keys.json)" XCHECK_NETLIST=$(READIES_DIR)/keys/synth/$(TOP).v \
+	  SIM_DIR=build/sim_keys
 
 # feed points of the assumed bump map for the IR-drop check, from the grid of the placed layout
 bump-sources: detail
@@ -629,13 +633,15 @@ signoff-slice6:
 
 own-checks-slice6: slice6 slice6-footprint
 	$(SLICE6_FLOW) own-checks SCAN_TB=$(SLICE6_SRC)/tb/scan_shift_tb.sv XCHECK_TB=$(SLICE6_SRC)/tb/xcheck_tb.sv \
-	  FLOORPLAN_CHECK_FLAGS=--spares
-	python3 scripts/hold_buffers.py $(SLICE6_DIR)/flow/final/decap_slice6.def
-	bash scripts/spares_selftest.sh $(SLICE6_DIR)/flow/final/decap_slice6.def
+	  FLOORPLAN_CHECK_FLAGS=--spares FINAL_DEF=$(READIES_DIR)/slice6/final/decap_slice6.def \
+	  FINAL_NETLIST=$(READIES_DIR)/slice6/final/decap_slice6.v XCHECK_RTL="$(call readies_files,readies/slice6.json)" \
+	  XCHECK_NETLIST=$(READIES_DIR)/slice6/synth/decap_slice6.v
+	python3 scripts/hold_buffers.py $(READIES_DIR)/slice6/final/decap_slice6.def
+	bash scripts/spares_selftest.sh $(READIES_DIR)/slice6/final/decap_slice6.def
 
 # the revision's outline and pin shapes against release 1.2's, which the chip is laid out for
-slice6-footprint: slice6-views
-	python3 scripts/lef_footprint.py slice6/footprint_1.2.txt $(SLICE6_DIR)/views/decap_slice6.lef
+slice6-footprint: readies-all-views
+	python3 scripts/lef_footprint.py slice6/footprint_1.2.txt $(READIES_DIR)/slice6/views/decap_slice6.lef
 .PHONY: slice6-footprint
 
 # the paths that the derivative's review names, at placement with the wire estimate
@@ -806,8 +812,8 @@ metal-views: $(addprefix $(METAL_DIR)/views/,$(VIEW_FILES))
 slice6-metal-views: slice6-metal
 	$(SLICE6_FLOW) metal-views
 
-slice6-metal-footprint: slice6-metal-views
-	python3 scripts/lef_footprint.py slice6/footprint_1.2.txt $(METAL_DIR)/views/decap_slice6.lef
+slice6-metal-footprint: readies-all-views
+	python3 scripts/lef_footprint.py slice6/footprint_1.2.txt $(READIES_DIR)/metal/views/decap_slice6.lef
 
 signoff-slice6-metal:
 	$(measure) signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/slice6_metal
@@ -815,9 +821,11 @@ signoff-slice6-metal:
 # the metal database: its spares in use, the cells and masks against the tape-out revision, scan
 # shift through its 16 chains and the four-state check of its netlist
 own-checks-metal: slice6-metal slice6-metal-footprint
-	$(SLICE6_FLOW) own-checks FINAL_DEF=$(METAL_DIR)/final/decap_slice6.def FINAL_NETLIST=$(METAL_DIR)/final/decap_slice6.v \
-	  FLOORPLAN_CHECK_FLAGS=--spares-used SIM_DIR=$(METAL_DIR)/sim SCAN_TB=$(METAL_SRC)/tb/scan_shift_tb.sv \
-	  XCHECK_TB=$(METAL_SRC)/tb/xcheck_tb.sv XCHECK_RTL="$(METAL_RTL_FILES)" XCHECK_NETLIST=$(METAL_DIR)/final/decap_slice6.v \
+	$(SLICE6_FLOW) own-checks FINAL_DEF=$(READIES_DIR)/metal/final/decap_slice6.def \
+	  FINAL_NETLIST=$(READIES_DIR)/metal/final/decap_slice6.v FLOORPLAN_CHECK_FLAGS=--spares-used SIM_DIR=$(METAL_DIR)/sim \
+	  SCAN_TB=$(METAL_SRC)/tb/scan_shift_tb.sv XCHECK_TB=$(METAL_SRC)/tb/xcheck_tb.sv \
+	  XCHECK_RTL="$(call readies_files,readies/metal.json)" XCHECK_NETLIST=$(READIES_DIR)/metal/final/decap_slice6.v \
 	  XCHECK_PLUSARGS=+chains
-	python3 scripts/metal_changes.py $(SLICE6_DIR)/flow/final/decap_slice6.def $(METAL_DIR)/final/decap_slice6.def
+	python3 scripts/metal_changes.py $(SLICE6_DIR)/flow/final/decap_slice6.def $(READIES_DIR)/metal/final/decap_slice6.def
 	$(MAKE) metal-changes-selftest
+include flow/readies.mk

@@ -73,7 +73,10 @@ foreach net [$block getNets] {
 }
 puts "held: $held nets with $held_shapes shapes, [dict size $changed] nets to route"
 
-# global and detailed route of the changed nets
+# global and detailed route of the changed nets, on the signal layers unless the settings name others
+if {![info exists metal_route_layers]} {
+  set metal_route_layers $signal_layers
+}
 lassign [split $metal_route_layers -] bottom_layer top_layer
 set_routing_layers -signal $metal_route_layers
 global_route -congestion_report_file $route_dir/congestion.rpt -verbose

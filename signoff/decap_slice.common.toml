@@ -36,12 +36,12 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from axil_clk flops to clk flops"
 
 # each reset is released through a two-flop synchronizer of its own clock; rst_n has a second
-# synchronizer on s_axil_aclk for the AXI4-Lite ready outputs
+# synchronizer on s_axil_aclk, which synchronizes its assertion too, for the AXI4-Lite readies
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "s_axil_aresetn"]
 modes = ["func"]
-reason = "asynchronous reset inputs, asserted at once and released through their synchronizers"
+reason = "asynchronous reset inputs, each asserted at once in its own domain and released through its synchronizer there; rst_n enters the s_axil_aclk domain only at the clear of a synchronizer's first flop, so its assertion and release both pass two more flops"
 
 [[crossing]]
 scheme = "other"

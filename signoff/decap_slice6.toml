@@ -1,15 +1,15 @@
 include = ["signoff/decap_slice6.limits.toml", "signoff/bumps6.toml", "signoff/decap_slice.common.toml"]
 
-# release 1.2: the six-stage derivative, a new layout on the updated kit; make slice6-src writes
-# the patched sources that the design description names, and make eco-kit the raised extraction
-# rules
-design = "slice6/design.json"
+# release 1.2: the six-stage derivative, a new layout on the updated kit, in the tape-out revision
+# of release 1.4 with the core reset's edit made on it; make readies-src writes the patched sources
+# that the design description names, and make eco-kit the raised extraction rules
+design = "readies/slice6.json"
 
 [vars]
-layout = "build/slice6/flow/final/decap_slice6"
+layout = "build/readies/slice6/final/decap_slice6"
 
 [files]
-synth = "build/slice6/flow/synth/decap_slice6.v"
+synth = "build/readies/slice6/synth/decap_slice6.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -28,6 +28,12 @@ rcx = "build/eco/kit/rcx_patterns.rules"
 name = "FF"
 role = "fast"
 rcx = "build/eco/kit/rcx_patterns.rules"
+
+# only via and metal masks change
+[frozen]
+start = "build/slice6/flow/final/decap_slice6.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "the edit moves two input pins to tie nets and adds no cell, so every cell stays where the tape-out revision of run 021 has it"
 
 # release 1.3's power targets, the project's own: the slice less the fixed macro figures and the
 # standard cells with the clock network, each 10% under release 1.2's (run 015), and leakage at

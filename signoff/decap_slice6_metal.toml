@@ -1,15 +1,15 @@
 include = ["signoff/decap_slice6.limits.toml", "signoff/bumps6.toml", "signoff/decap_slice.common.toml"]
 
 # release 1.4: the drop of flagged records, wired on the spare cells of the derivative's tape-out
-# revision; make slice6-metal-src writes the patched sources that the design description names,
-# and their synthesis is the reference for equivalence
-design = "metal/design.json"
+# revision, with the core reset's edit made after it; make readies-src writes the patched sources
+# that the design description names, and their synthesis is the reference for equivalence
+design = "readies/metal.json"
 
 [vars]
-layout = "build/slice6/metal/final/decap_slice6"
+layout = "build/readies/metal/final/decap_slice6"
 
 [files]
-synth = "build/slice6/metal/synth/decap_slice6.v"
+synth = "build/readies/metal/synth/decap_slice6.v"
 def = "$layout.def"
 gds = "$layout.gds"
 

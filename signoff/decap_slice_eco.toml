@@ -1,15 +1,15 @@
 include = ["signoff/decap_slice.limits.toml", "signoff/bumps.toml", "signoff/decap_slice.common.toml"]
-design = "design.json"
+design = "readies/design.json"
 
-# the kit-update eco on a copy of the signed-off layout; make eco writes the update's banned
-# cells and raised extraction rules into the build folder from the installed kit
-# -D layout=build/flow/final/decap_slice times the signed-off layout with the raised wires, as
-# the eco found it
+# the kit-update eco on a copy of the signed-off layout, with the core reset's edit made on it as
+# on the signed-off layout; make eco writes the update's banned cells and raised extraction rules
+# into the build folder from the installed kit, and -D layout=build/readies/flow/final/decap_slice
+# times the signed-off layout with the raised wires
 [vars]
-layout = "build/eco/final/decap_slice"
+layout = "build/readies/eco/final/decap_slice"
 
 [files]
-synth = "build/flow/synth/decap_slice.v"
+synth = "build/readies/synth/decap_slice.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -30,7 +30,7 @@ role = "fast"
 rcx = "build/eco/kit/rcx_patterns.rules"
 
 [frozen]
-start = "build/flow/final/decap_slice.def"
+start = "build/readies/flow/final/decap_slice.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the kit update changes no function: only sizes, threshold voltages and buffers may change, on the signed-off placement, clock tree and outline"
 

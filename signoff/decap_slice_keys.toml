@@ -1,14 +1,15 @@
 include = ["signoff/decap_slice.limits.toml", "signoff/bumps.toml", "signoff/decap_slice.common.toml"]
 
-# release 1.1: the flow key selection, made by netlist edit on the kit-update database; make
-# keys-src writes the patched sources that the design description names
-design = "eco/design.json"
+# release 1.1: the flow key selection, made by netlist edit on the kit-update database, with the
+# core reset's edit made after it; make readies-src writes the patched sources that the design
+# description names
+design = "readies/keys.json"
 
 [vars]
-layout = "build/keys/final/decap_slice"
+layout = "build/readies/keys/final/decap_slice"
 
 [files]
-synth = "build/keys/synth/decap_slice.v"
+synth = "build/readies/keys/synth/decap_slice.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -32,7 +33,7 @@ rcx = "build/eco/kit/rcx_patterns.rules"
 # the key flops and a copy of the key fields for the record, and leaves every other cell where
 # the kit-update layout has it
 [frozen]
-start = "build/eco/final/decap_slice.def"
+start = "build/readies/eco/final/decap_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # new registers clocked by the key register's clock gate and the slave's clock

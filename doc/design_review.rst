@@ -135,8 +135,13 @@ each case.
      - serious
      - ``rst_n`` blocks only new requests. Accepted accesses and their
        responses are held, and a pending descriptor write completes after
-       ``rst_n`` ends.
-     - reset_core
+       ``rst_n`` ends. The readies take ``rst_n`` through a synchronizer on
+       ``s_axil_aclk`` whose assertion is synchronized too, so they change
+       only at ``s_axil_aclk`` edges and a master that samples them ahead of
+       an edge sees the handshakes that the slave takes.
+     - reset_core, reset_core_sweep (a master that samples the slave's
+       outputs 900 ps ahead of each edge, with ``rst_n`` falling at 24 times
+       across one period and the accesses presented up to two cycles later)
    * - 17
      - Reset opens the class table's clock gates and overwrites it, and the
        asynchronous assertion at the gate enables can pass a runt pulse.
@@ -144,8 +149,12 @@ each case.
      - Gates of state that survives reset are never opened by it. Other gates
        and the synchronous resets come from a further flop after the
        synchronizer, combined with its output for the handshake gating.
+       ``rst_n`` reaches the AXI4-Lite valid gating, and through it the write
+       strobes and gate enables, only through flops on ``s_axil_aclk``. The
+       assertion of ``s_axil_aresetn`` still reaches them between edges,
+       while the master is in reset with it.
      - reset_core, reset_axil (records after the reset match the program
-       loaded before it)
+       loaded before it), reset_core_sweep
    * - 18
      - The skew between the ``clk`` and ``s_axil_aclk`` pins has no budget.
      - serious

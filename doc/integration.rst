@@ -86,7 +86,9 @@ Reset low           Effect
 ==================  ===========================================================
 ``rst_n``           The stream ports stop at once, windows in flight and the
                     output record are dropped, and no new AXI4-Lite access is
-                    accepted. Accesses already accepted are answered.
+                    accepted from the second or third rising edge of
+                    ``s_axil_aclk`` after the fall. Accesses accepted before
+                    that edge are answered.
 ``s_axil_aresetn``  Every AXI4-Lite ready and valid output falls, and accepted
                     accesses are dropped without a response. The stream ports
                     go on.
@@ -113,9 +115,11 @@ the reset without a handshake.
 
 The AXI4-Lite master has these obligations:
 
-* While ``rst_n`` alone is low, no new access is accepted, and the master holds
+* While ``rst_n`` alone is low, no new access is accepted from the second or
+  third rising edge of ``s_axil_aclk`` after it falls, and the master holds
   its requests until the ready outputs rise. It must keep taking the responses
-  of accesses accepted before the reset. A descriptor write is answered only
+  of accesses accepted before that edge, which the ready outputs show it as
+  they stood 900 ps ahead of each edge. A descriptor write is answered only
   after it has landed, which is after ``rst_n`` is released. A time-out in
   the master must allow for the longest core reset.
 * While ``s_axil_aresetn`` is low, the master must itself be in reset and

@@ -871,7 +871,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer of its own clock. ``test_mode`` bypasses both synchronizers.
+synchronizer of its own clock. ``rst_n`` reaches the AXI4-Lite outputs through
+a synchronizer on ``s_axil_aclk`` that synchronizes its assertion too, so
+those outputs change only at ``s_axil_aclk`` edges. ``test_mode`` bypasses the
+synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -884,10 +887,13 @@ synchronizer of its own clock. ``test_mode`` bypasses both synchronizers.
        transfer at any edge inside the reset. The FIFO is emptied, windows in
        the chain and the output buffer are dropped, and the counters are
        cleared. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
-       are low, so no new AXI4-Lite access is accepted. An access accepted
-       before the reset is completed: ``s_axil_bvalid`` and ``s_axil_rvalid``
-       stay high until taken, and a pending descriptor write lands after
-       ``rst_n`` is released. Descriptors, the class table, the staging
+       are low from the second rising edge of ``s_axil_aclk`` after ``rst_n``
+       falls, or from the third when ``rst_n`` falls too close before the
+       first edge for the synchronizer to take it there, so no new AXI4-Lite
+       access is accepted from that edge on. An access accepted before that
+       edge is completed as one accepted before the reset: ``s_axil_bvalid``
+       and ``s_axil_rvalid`` stay high until taken, and a pending descriptor
+       write lands after ``rst_n`` is released. Descriptors, the class table, the staging
        registers, ``KEY_FIELDS`` and ``RECORD_CONTROL`` keep their values, so
        with ``DROP_FLAGGED`` set the first flagged record after the release
        is dropped too.

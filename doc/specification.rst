@@ -226,13 +226,30 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its domain. A further flop after the synchronizer drives the
-synchronous resets and the reset term of the clock-gate enables, so the
-asynchronous assertion never reaches a gate enable, where it could pass a runt
-pulse. The handshake outputs are gated by the synchronizer output combined
-with that flop. They fall as soon as the reset asserts and rise at the third
-edge after release, when the logic behind them has left reset. All other
-registers use the synchronous reset, because ASAP7 scan flops have no reset
-pin.
+synchronous resets and the reset term of the clock-gate enables, so the reset
+term of a gate enable changes only at a clock edge. The handshake outputs of
+each domain are gated by the synchronizer output of its own reset combined
+with that flop. They fall as soon as that reset asserts and rise at the third
+edge after release, when the logic behind them has left reset.
+All other registers use the synchronous reset, because ASAP7 scan flops have
+no reset pin.
+
+``rst_n`` reaches the AXI4-Lite domain through a third synchronizer, on
+``s_axil_aclk``, whose second flop is not set by the pin, so the assertion is
+synchronized as well as the release. The AXI4-Lite readies, and the gating of
+the AXI4-Lite valid inputs that leads to the register writes and their gate
+enables, follow its further flop alone. They fall at the second
+``s_axil_aclk`` edge after ``rst_n`` falls (the third when the first flop's
+output changes within the second flop's setup window) and rise at the third
+edge after release. A master that samples the readies up to its port budget
+ahead of an edge then sees the same handshakes as the slave.
+
+The assertion of ``s_axil_aresetn`` gates the AXI4-Lite valid inputs at once,
+so it reaches the write strobes and the gate enables of the registers that
+software writes (the class table, ``DESC_LO`` and ``DESC_HI``) between edges.
+The master is in reset with it and an access that it cuts gets no response,
+but a gate enable that falls close to an edge can pass a runt pulse to the
+register being written.
 
 Gates of state that is cleared by reset are opened by the reset term. The
 reset then reaches those registers even when ``m_axis_tready`` holds the
@@ -246,7 +263,7 @@ Resets. Inside the block a reset of one domain alone does the following.
     The FIFO pointers and side FIFO are cleared, the valid bits of the chain
     and of the output buffer are cleared, and the counters are zeroed. A partly
     accepted window is dropped. The AXI4-Lite domain runs on. It blocks new
-    requests for as long as the core is in reset, keeps the accesses that it
+    requests while its readies are low, keeps the accesses that it
     has accepted and their responses, and holds a pending descriptor write
     until the core has left reset. The write is then done in the next idle SRAM
     cycles and answered.

@@ -38,8 +38,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=malformed",
-      "+test=reset_core",
-      "+test=reset_core_sweep",
+      "+test=reset_core +sweep",
       "+test=reset_axil",
       "+test=registers",
       "+test=classes"

@@ -156,6 +156,9 @@ readies-metal: slice6-metal readies-src
 	$(MAKE) $(READIES_DIR)/metal/synth/decap_slice6.v
 	$(READIES_METAL) readies-database
 
+# one database at a time, and each set of own checks in order, because the derivative's edits and
+# its metal database run sub-makes on the same stage stamps of the derivative's flow
+.NOTPARALLEL: readies own-checks-slice6 own-checks-metal
 readies: readies-flow readies-eco readies-keys readies-slice6 readies-metal
 
 readies-all-views: readies

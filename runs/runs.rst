@@ -286,3 +286,15 @@ extracted parasitics and hold at the fast corner.
      - 0
      - 388.80 x 97.20
      - 80,571
+   * - `024 <024-core-reset-edit.rst>`_
+     - cc764b4
+     - 5 and 6
+     - the core reset's assertion synchronized on ``s_axil_aclk`` by a connection edit on the
+       five routed databases (two pins each, no cell), and their release run
+     - +2.1 (key-select) to +29.1 (derivative); -202.2 on the metal database, pending
+     - 0; -951 on the metal database
+     - +0.8 (derivative, shift) and up
+     - 0
+     - 0 in all five
+     - 380.16 x 95.04 and 388.80 x 97.20
+     - unchanged (no cell added or moved)

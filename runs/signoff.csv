@@ -5,16 +5,16 @@ decap_slice,bench_latency_cycles,24
 decap_slice,cell_area_um2,9616.94
 decap_slice,core_area_um2,32136.7
 decap_slice,die_area_um2,36130.4
-decap_slice,excepted_endpoints,18
+decap_slice,excepted_endpoints,15
 decap_slice,exceptions,7
 decap_slice,hold_slack_ns,0.00086
 decap_slice,max_delays_ns,0.909
 decap_slice,period_ns,0.909
-decap_slice,power_mw,70.4564
+decap_slice,power_mw,70.4572
 decap_slice,setup_slack_ns,0.015403
-decap_slice,synth_cells,57290
-decap_slice,timed_endpoints,57902
-decap_slice,wire_length_um,846924
+decap_slice,synth_cells,58103
+decap_slice,timed_endpoints,57900
+decap_slice,wire_length_um,846931
 decap_slice6,bench_cycles,12343
 decap_slice6,bench_cycles_per_record,3
 decap_slice6,bench_latency_cycles,27
@@ -39,16 +39,16 @@ decap_slice_eco,bench_latency_cycles,24
 decap_slice_eco,cell_area_um2,9616.94
 decap_slice_eco,core_area_um2,32136.7
 decap_slice_eco,die_area_um2,36130.4
-decap_slice_eco,excepted_endpoints,18
+decap_slice_eco,excepted_endpoints,15
 decap_slice_eco,exceptions,7
 decap_slice_eco,hold_slack_ns,0.001789
 decap_slice_eco,max_delays_ns,0.909
 decap_slice_eco,period_ns,0.909
-decap_slice_eco,power_mw,70.6797
+decap_slice_eco,power_mw,70.6806
 decap_slice_eco,setup_slack_ns,0.010781
-decap_slice_eco,synth_cells,57290
-decap_slice_eco,timed_endpoints,57902
-decap_slice_eco,wire_length_um,846920
+decap_slice_eco,synth_cells,58103
+decap_slice_eco,timed_endpoints,57900
+decap_slice_eco,wire_length_um,846927
 decap_slice_keys,bench_cycles,12335
 decap_slice_keys,bench_cycles_per_record,3
 decap_slice_keys,bench_latency_cycles,24
@@ -56,13 +56,13 @@ decap_slice_keys,cell_area_um2,9852.19
 decap_slice_keys,cells_changed,1528
 decap_slice_keys,core_area_um2,32136.7
 decap_slice_keys,die_area_um2,36130.4
-decap_slice_keys,excepted_endpoints,18
+decap_slice_keys,excepted_endpoints,15
 decap_slice_keys,exceptions,7
 decap_slice_keys,hold_slack_ns,0.000854
 decap_slice_keys,max_delays_ns,0.909
 decap_slice_keys,period_ns,0.909
-decap_slice_keys,power_mw,71.1165
+decap_slice_keys,power_mw,71.1173
 decap_slice_keys,setup_slack_ns,0.002065
-decap_slice_keys,synth_cells,59551
-decap_slice_keys,timed_endpoints,59582
-decap_slice_keys,wire_length_um,877673
+decap_slice_keys,synth_cells,59352
+decap_slice_keys,timed_endpoints,59580
+decap_slice_keys,wire_length_um,877680

@@ -215,13 +215,15 @@ pending, and the derivative, were run whole with ``--record`` in the working tre
      - SIGNOFF PASS, 29 passed, ``record`` written
      - 54.4 min
    * - ``decap_slice6``
-     - SLICE6_RECORD_VERDICT
-     - SLICE6_RECORD_TIME
+     - SIGNOFF OPEN on ``goals`` alone (the pending standard-cell power goal, 17.417 mW), 28
+       passed, ``record`` written
+     - 71.3 min
 
 Besides ``excepted_endpoints`` (18 to 15), the recorded figures that moved are the reference
 synthesis's cells (57,290 to 58,103 for the five-stage configurations, 59,551 to 59,352 for
-the key-select one, a new synthesis of the patched sources), the timed endpoints (two fewer) and
-the power, by under 0.001 mW. No recording run of the metal database was made: it takes about
+the key-select one and 65,976 to 66,609 for the derivative, each a new synthesis of the patched
+sources), the timed endpoints (two fewer), the power, by under 0.001 mW, and the derivative's
+hold (0.001496 to 0.000762 ns, as above). No recording run of the metal database was made: it takes about
 100 minutes, and its row stays absent from ``runs/signoff.csv``, as a pending row says.
 
 What is open

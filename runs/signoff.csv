@@ -21,18 +21,18 @@ decap_slice6,bench_latency_cycles,27
 decap_slice6,cell_area_um2,11065
 decap_slice6,core_area_um2,35309.3
 decap_slice6,die_area_um2,37791.4
-decap_slice6,excepted_endpoints,18
+decap_slice6,excepted_endpoints,15
 decap_slice6,exceptions,7
-decap_slice6,hold_slack_ns,0.001496
+decap_slice6,hold_slack_ns,0.000762
 decap_slice6,max_delays_ns,0.909
 decap_slice6,period_ns,0.909
-decap_slice6,power_less_macro_figures_mw,27.0989
-decap_slice6,power_mw,55.0989
+decap_slice6,power_less_macro_figures_mw,27.0998
+decap_slice6,power_mw,55.0998
 decap_slice6,setup_slack_ns,0.029062
-decap_slice6,standard_cell_power_mw,17.4158
-decap_slice6,synth_cells,65976
-decap_slice6,timed_endpoints,68022
-decap_slice6,wire_length_um,935612
+decap_slice6,standard_cell_power_mw,17.4167
+decap_slice6,synth_cells,66609
+decap_slice6,timed_endpoints,68020
+decap_slice6,wire_length_um,935655
 decap_slice_eco,bench_cycles,12335
 decap_slice_eco,bench_cycles_per_record,3
 decap_slice_eco,bench_latency_cycles,24

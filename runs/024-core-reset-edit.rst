@@ -46,7 +46,7 @@ run to the tie-low cell at (53.4, 51.8) um, and are too short to show at this sc
 five-stage databases the changed cells lie within 8 um of each other, near (14, 84) um.
 
 Each edit was proved equal to the synthesis of that database's patched sources before routing
-(eqcheck, register by register, with ``scan_en`` and ``test_mode`` at 0), and the four changed
+(the equivalence proof, register by register, with ``scan_en`` and ``test_mode`` at 0), and the four changed
 nets were routed with every other net held: 0 router violations, 0 opens and 0 rule
 violations around the changed nets in all five. The edit and its route take 2 to 3 minutes a
 database. The signed-off database's edit, run twice, gave the same DEF (54008f87…).

@@ -86,8 +86,8 @@ Reset low           Effect
 ==================  ===========================================================
 ``rst_n``           The stream ports stop at once, windows in flight and the
                     output record are dropped, and no new AXI4-Lite access is
-                    accepted from the second or third rising edge of
-                    ``s_axil_aclk`` after the fall. Accesses accepted before
+                    accepted after the second or third rising edge of
+                    ``s_axil_aclk`` after the fall. Accesses accepted up to
                     that edge are answered.
 ``s_axil_aresetn``  Every AXI4-Lite ready and valid output falls, and accepted
                     accesses are dropped without a response. The stream ports
@@ -115,10 +115,10 @@ the reset without a handshake.
 
 The AXI4-Lite master has these obligations:
 
-* While ``rst_n`` alone is low, no new access is accepted from the second or
+* While ``rst_n`` alone is low, no new access is accepted after the second or
   third rising edge of ``s_axil_aclk`` after it falls, and the master holds
   its requests until the ready outputs rise. It must keep taking the responses
-  of accesses accepted before that edge, which the ready outputs show it as
+  of accesses accepted up to that edge, which the ready outputs show it as
   they stood 900 ps ahead of each edge. A descriptor write is answered only
   after it has landed, which is after ``rst_n`` is released. A time-out in
   the master must allow for the longest core reset.

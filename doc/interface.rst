@@ -817,18 +817,20 @@ nothing and is answered at once. ``DESC_LO`` and ``DESC_HI`` may be written
 again as soon as the response is seen.
 
 The slave takes one write and one read at a time. Outside reset,
-``s_axil_awready`` is high until a write address is accepted and again from
-the edge after the one that takes its write response, ``s_axil_wready``
-likewise for write data, and ``s_axil_arready`` is high until a read address
-is accepted and again from the edge after the one that takes its read data,
-whether or not a valid is high. Write address and write data may arrive in
-either order or together. A new write is not accepted until the response of
-the previous one has been taken.
+``s_axil_awready`` is high until the edge that accepts a write address and
+again from the edge that takes its write response, so a new write address can
+be accepted at the next edge, ``s_axil_wready`` likewise for write data, and
+``s_axil_arready`` is high until the edge that accepts a read address and
+again from the edge that takes its read data, so a new read address can be
+accepted at the next edge, whether or not a valid is high. Write address and
+write data may arrive in either order or together. A new write is not accepted
+until the response of the previous one has been taken.
 
 Counters are 32 bits, wrap, and are cleared while ``rst_n`` is low. A read
-returns the count at the edge that accepts the read: every event counted at an
-earlier ``clk`` edge is included, and an event counted at that edge or later
-is not.
+accepted after ``rst_n`` falls, up to the edge at which the readies fall, may
+return any count. A read returns the count at the edge that accepts the read:
+every event counted at an earlier ``clk`` edge is included, and an event
+counted at that edge or later is not.
 
 Requests that meet
 ------------------
@@ -887,10 +889,10 @@ synchronizers.
        transfer at any edge inside the reset. The FIFO is emptied, windows in
        the chain and the output buffer are dropped, and the counters are
        cleared. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready``
-       are low from the second rising edge of ``s_axil_aclk`` after ``rst_n``
-       falls, or from the third when ``rst_n`` falls too close before the
-       first edge for the synchronizer to take it there, so no new AXI4-Lite
-       access is accepted from that edge on. An access accepted before that
+       fall at the second rising edge of ``s_axil_aclk`` after ``rst_n``
+       falls, or at the third when ``rst_n`` falls too close before the first
+       edge for the synchronizer to take it there, so an access can still be
+       accepted at that edge and none after it. An access accepted up to that
        edge is completed as one accepted before the reset: ``s_axil_bvalid``
        and ``s_axil_rvalid`` stay high until taken, and a pending descriptor
        write lands after ``rst_n`` is released. Descriptors, the class table, the staging

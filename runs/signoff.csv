@@ -33,6 +33,22 @@ decap_slice6,standard_cell_power_mw,17.4167
 decap_slice6,synth_cells,66609
 decap_slice6,timed_endpoints,68020
 decap_slice6,wire_length_um,935655
+decap_slice6_metal,bench_cycles,12343
+decap_slice6_metal,bench_cycles_per_record,3
+decap_slice6_metal,bench_latency_cycles,27
+decap_slice6_metal,cell_area_um2,11065
+decap_slice6_metal,core_area_um2,35309.3
+decap_slice6_metal,die_area_um2,37791.4
+decap_slice6_metal,excepted_endpoints,15
+decap_slice6_metal,exceptions,7
+decap_slice6_metal,hold_slack_ns,0.001459
+decap_slice6_metal,max_delays_ns,0.909
+decap_slice6_metal,period_ns,0.909
+decap_slice6_metal,power_mw,55.1069
+decap_slice6_metal,setup_slack_ns,-0.202211
+decap_slice6_metal,synth_cells,66447
+decap_slice6_metal,timed_endpoints,68024
+decap_slice6_metal,wire_length_um,938763
 decap_slice_eco,bench_cycles,12335
 decap_slice_eco,bench_cycles_per_record,3
 decap_slice_eco,bench_latency_cycles,24

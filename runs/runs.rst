@@ -298,3 +298,15 @@ extracted parasitics and hold at the fast corner.
      - 0 in all five
      - 380.16 x 95.04 and 388.80 x 97.20
      - unchanged (no cell added or moved)
+   * - `025 <025-release-after-edit.rst>`_
+     - f19842f
+     - 5 and 6
+     - the release run after the core reset's edit (three released databases signed off), the
+       metal database's proof tried again and its first recording run
+     - +2.1 (key-select) to +29.1 (derivative); -202.2 on the metal database, pending
+     - 0; -951 on the metal database
+     - +0.8 (derivative, shift) and up
+     - 0
+     - 0 in all five
+     - 380.16 x 95.04 and 388.80 x 97.20
+     - unchanged (the DEF files of run 024)
